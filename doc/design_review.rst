@@ -1,0 +1,50 @@
+.. ===========================================================================
+.. design_review.rst
+.. Design review findings of the renderer plan
+.. ===========================================================================
+
+=====================================
+Hornero-RRE renderer: design review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it.
+
+====  ==============================================  ========  ==================================================  ==========================================
+id    failing case                                    severity  fix or reason for none                              covered by
+====  ==============================================  ========  ==================================================  ==========================================
+R1    a column packet 1 to 11 beats after a           high      shadow, next and active copies, the whole shadow    bench run ``config_offsets``: packets of
+      start-of-tile reached the row pass at the old             copied at the bank's write stage and each stage     every kind at offsets 1 to 32 after a
+      copy and the column pass part-new, and weight             loading its active copy as the start-of-tile        start-of-tile and directly before one
+      words after a start-of-tile landed in that                marker passes (specification, section 6)
+      tile
+R2    configuration banks gated only by their         high      the enable of every gated group with reset          bench run ``reset_random`` from a random
+      write never took the synchronous reset, so                registers includes the reset (specification,        start, then a tile with no configuration;
+      terms meant to be disabled added into random              section 7.3)                                        gate-level runs from random starts; the
+      groups                                                                                                        four-state simulation after reset
+R3    the write rule put the newest row in            high      write {word[83:0], R(y, x)} (interface datasheet,   bench run ``line_order``: one-hot and
+      bits [111:84], which a symmetric kernel hides             section 8)                                          antisymmetric column kernels on every tap
+R4    hold at every macro input missed by about       high      macro clocks about 50 ps early, and a hold budget   flat timing at SS and FF in both modes,
+      27 ps at FF, with no row for repair in the                on the tile's ``lb_*`` outputs so that padding      and the top's full sign-off run
+      seam                                                      lands inside the tile (specification, sections 9
+                                                                and 10)
+R5    south-row macros placed only R0 or MY, so all   medium    every macro takes its tile's orientation, and the   floorplan check in CI (macro orientation
+      256 tile-to-macro nets of a south tile                    low and high macros follow the tile's pin order     and stack order against the tile's)
+      crossed with jogs up to 31 um                             (specification, section 9.2)
+R6    the top's drop share was too small for about    high      share 0.75% to the tile and 2.25% to the top, and   sign-off IR check at each level and the
+      2.3 W/mm2, with one source point per bump                 model each bump as source points under its 16 um    project's script that adds the two levels'
+                                                                pad (specification, section 11)                     drops against 3% per rail
+R7    the planned widths summed to about 2.08:1,      medium    the spare width goes to the centre column, at       floorplan check in CI (aspect ratio and
+      short of 2.5:1                                            about 25% cell density (specification, section 9)   channel widths), the top's congestion map
+R8    the throughput figure was undefined: counted    medium    ``FIGURE pixels_per_cycle`` counts only tiles       bench run ``workload``, and a planted fault
+      at the output a correct design reads 0.938,               whose every output arrived, matched and met the     that loses one output pixel and lowers the
+      at the input it is 1.0 by construction                    bound (specification, section 12)                   figure
+R9    the cell limits are twice the estimates         high as   no change: the counts in the requirements are       size check at each level, and the counts
+                                                      raised    estimates, the limit is a ceiling, and the size is  recorded for each ``TAPS`` setting
+                                                                steered by ``TAPS``
+====  ==============================================  ========  ==================================================  ==========================================

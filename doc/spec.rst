@@ -1,0 +1,315 @@
+.. ===========================================================================
+.. spec.rst
+.. Specification of the renderer, floorplan and clocking
+.. ===========================================================================
+
+======================================
+Hornero-RRE renderer: specification
+======================================
+
+1 Design
+========
+
+The renderer computes the expected reticle intensity for one swath stripe of
+the die-to-database inspection ASIC. Each coherent imaging kernel is
+approximated by a sum of rank-one separable terms. Twelve identical tiles
+each compute one term over a 128 x 128 coverage tile, a row pass followed by
+a column pass of complex coefficients. A central reduction network routes
+each term to one of six kernel groups, forms the complex sum of each group,
+its squared magnitude and its weighted value, and adds the groups into one
+16-bit intensity for every interior pixel.
+
+The input carries one coverage pixel per cycle with no backpressure, so every
+stage is a fixed-latency pipeline that advances in every cycle and carries a
+valid bit. The block is hardened in two levels on ASAP7. ``hrre_tile`` is one
+hardened block placed twelve times, and ``hrre_top`` holds the input port and
+parser, the 24 line-buffer macros, the reduction network and the output
+formatter.
+
+What is seen at the ports, the stream and packet encoding, every number
+format and the reset behaviour are given in the Hornero-RRE renderer
+interface datasheet. This document gives the structure, the floorplan, the
+clocking and the budgets that implement it.
+
+2 Sizing parameter
+==================
+
+``TAPS`` is the number of taps per pass, a constant of ``hrre_pkg``. It is
+5 in this release, and the architecture accepts 3 to 5. The line buffer keeps
+``TAPS - 1`` previous rows, the halo is ``(TAPS - 1) / 2`` pixels, and the
+output is ``129 - TAPS`` pixels square. The value is chosen after the first
+synthesis to come nearest 24,000 cells per tile and 38,000 at the top. The
+counts for each setting are recorded with the runs.
+
+3 Units
+=======
+
+The units are listed below, one module per file. The cell figures are the
+planning estimates. Section 14 gives the synthesized counts.
+
+==================  =====  ===================================================  ======
+unit                level  function                                             cells
+==================  =====  ===================================================  ======
+hrre_in_port        top    west input registers, reset register                 0.2k
+hrre_parser         top    beat classification, pixel counters, tile framing,   2k
+                           packet decode, output-frame marker
+hrre_cfg_regs       top    kernel weights and assignment, shadow and next       1k
+hrre_broadcast      top    repeater registers to the 12 tiles, reset pipeline   0.5k
+hrre_line_ram       top    wrapper of one ``fakeregfile_128x64``, 24 instances  macro
+hrre_reduce         top    masked complex group sums, squared magnitude,        32k
+                           weight product, group sum
+hrre_out_format     top    interior selection, flags, output registers          1.5k
+hrre_tile_cfg       tile   own coefficients, shadow, next and active copies     2k
+hrre_row_pass       tile   row window, complex coefficients x pixels            6k
+hrre_line_ctrl      tile   line-buffer read and write of the shifted word       1k
+hrre_col_pass       tile   column window, complex coefficients x row results    14k
+hrre_clock_gate     both   wrapper of the kit's ICG cell                        cell
+==================  =====  ===================================================  ======
+
+4 Pipeline and latency
+======================
+
+Latency counts from the cycle in which the completing beat of a pixel is on
+``in_*`` (cycle 0) to the cycle in which the pixel is on ``out_*``. The
+completing beat of output pixel (y, x) is coverage pixel (y + H, x + H). The
+table gives the register that holds the beat's data in each cycle. The
+masked trees have a fixed depth, so the latency is the same in every kernel
+grouping.
+
+=====  =====  ===========================================================
+cycle  level  register
+=====  =====  ===========================================================
+1      top    input port register
+2      top    parser register, configuration shadow write
+3      top    broadcast repeater, drives the tile ports
+4      tile   tile input register, coefficient shadow write
+5      tile   line-buffer read address, row multiply 1
+6      tile   row multiply 2, macro read
+7      tile   row sum 1, line-buffer read data register
+8      tile   row sum 2, round and saturate, row result
+9      tile   column multiply 1, line-buffer write register
+10     tile   column multiply 2
+11     tile   column sum 1
+12     tile   column sum 2, round and saturate, ``term_*`` register
+13     top    reduction input register
+14-15  top    masked complex group sums
+16-17  top    squared magnitude
+18-19  top    weight product
+20-21  top    sum of the six groups, round and saturate
+22     top    output formatter
+23     top    output port register
+=====  =====  ===========================================================
+
+The planned total is 23 cycles, against the bound of 28. The 5 cycles of
+reserve are spent only on a wire stage that a placed run shows to be needed,
+and this table is then updated.
+
+5 Line buffers
+==============
+
+Each tile owns two ``hrre_line_ram`` instances at the top,
+``g_term[k].u_line_ram_lo`` and ``g_term[k].u_line_ram_hi``. Word x holds
+column x of the four previous row results, so one read and one write per
+pixel keep the column window complete. The word layout and the access rule
+are given in the interface datasheet, section 8. The read is launched from a
+tile output register in cycle 5, the macro registers it at the end of that
+cycle, and its data is registered in the tile in cycle 7. The write of the
+shifted word leaves a tile output register in cycle 9.
+
+Because consecutive accesses to one word are a line apart, a read and a
+write never meet on one word. The first ``TAPS - 1`` lines of every tile only
+fill the buffer, so neither power-up contents nor an earlier tile reach an
+output.
+
+6 Configuration
+===============
+
+Packets write the shadow copy of their bank. The start-of-tile pixel copies
+each whole shadow to its next copy in one cycle as it passes the bank's write
+stage, which is the parser for weights and assignment and the tile input
+register for coefficients. The start-of-tile marker then travels with the
+pipeline in every cycle, valid pixel or not, and each stage that uses a bank
+loads its active copy from next as the marker passes. The configuration
+words travel through the same registers as the pixels, so stream order is
+kept at every write stage. A word directly before a start-of-tile pixel is
+written to the shadow one cycle before the copy.
+
+A tile produces its first output more than four lines after its
+start-of-tile pixel, far longer than the 23-cycle pipeline, so the next copy
+is stable while the marker passes every stage of any tile that has an
+output.
+
+7 Clocks, reset, modes and test
+===============================
+
+7.1 Clocks and modes
+--------------------
+
+There is one clock port, ``clk``. In mode ``func`` it carries ``core_clk``
+at 709 ps, and in mode ``scan_shift`` it carries ``scan_clk`` at 5.0 ns.
+Uncertainty is 21 ps for setup and 8 ps for hold in both modes. There are no
+asynchronous clocks and no generated clocks.
+
+7.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. The input port registers it into
+the top's reset, and a two-stage pipeline in ``hrre_broadcast`` takes it to
+every tile's ``rst_n`` pin, where the tile registers it once more. The input
+registers of each level take the reset that arrives with the beat, which is
+the port itself at the top and the tile pin in the tile, so a beat in the
+first cycle after reset is accepted. The minimum reset of 4 cycles is the
+lag between the top's and the tiles' reset, so that the two windows overlap
+and no beat from before the reset survives. The outcome is given in the
+interface datasheet, section 7.
+
+7.3 Scan and clock gating
+-------------------------
+
+Every register is a scan flip-flop. Each tile has two chains and the top
+four of its own. ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` connect the
+chains of tile k, and bits 24 to 27 the top's chains. Chains are balanced
+within 10% and stitched by location after global placement. In ``func``,
+``scan_en`` is held low by case analysis.
+
+Clock gates use the kit's ICG cell behind ``hrre_clock_gate``, with the test
+enable on ``scan_en``. The gated groups are the datapath registers of each
+pass and of the reduction, enabled by their valid bits, and each
+configuration bank, enabled by its write or copy. The enable of every gated
+group that holds reset registers also includes the reset, because a gated
+register takes a synchronous reset only while its clock runs.
+
+8 Interfaces
+============
+
+8.1 Top ports
+-------------
+
+The port budgets of the top are listed below. They count from the mean
+clock arrival at the port registers.
+
+========================  =====  ====================  ================
+ports                     edge   func                  scan_shift
+========================  =====  ====================  ================
+clk                       south  709 ps                5.0 ns
+rst_n                     south  input 250 ps          input 1.0 ns
+in_*                      west   input 250 ps          input 1.0 ns
+out_*                     east   output 320 ps         output 1.0 ns
+scan_en, scan_in          north  input 250 ps          input 1.0 ns
+scan_out                  north  output 320 ps         output 1.0 ns
+========================  =====  ====================  ================
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
+5 fF, in both modes.
+
+8.2 Tile ports
+--------------
+
+Every tile input and output is a register at the tile's edge, so no path
+crosses the boundary combinationally. The tile's budgets are derived from
+the top's paths in section 10.
+
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile is a rectangle of about 1:2 with its long axis north to south, at
+70% utilization, routed on M1 to M5 with its supply pins on M5. It is placed
+in four orientations, R0 in the north-west, MY in the north-east, MX in the
+south-west and R180 in the south-east, so its pins are placed once in its
+own frame. The line-buffer and ``term_*`` pins lie on the east edge, which
+faces the centre column and the tile's macro column. ``cov_*``, ``cfg_*``,
+``rst_n`` and ``clk`` lie on the south edge, which faces the middle channel,
+and ``scan_*`` on the north edge.
+
+9.2 Top
+-------
+
+The twelve tiles stand in two rows of six, tiles 0 to 5 in the north row and
+6 to 11 in the south row, west to east. A centre column between the third
+and fourth tile columns holds the reduction network. A west strip holds the
+input port and the parser, and an east strip the output formatter. Each
+tile's two macros are stacked in an 8.36 x 67.2 um column on the tile's edge
+that faces the centre column, pins toward the tile. Every macro takes its
+tile's orientation, and the order of the low and high macro follows the
+tile's pin order, so each tile pin faces its macro pin in all four
+quadrants. Plain channels of at most 12 um run between the tile-and-macro
+units and west to east between the rows. The outline is about 2.5:1 with its
+long axis west to east. Signals route on M1 to M7, over the tiles on M6 and
+M7, and power on M8 and M9.
+
+The clock enters at the south edge, runs north in the centre column and along
+the middle channel, and reaches each tile's ``clk`` pin and each macro
+column. The macros' clock pins are planned to arrive about 50 ps before the
+tile's line-buffer registers.
+
+10 Timing budgets
+=================
+
+The tightest single-cycle paths at SS, 0.63 V, 100 C with 5% OCV and 21 ps of
+uncertainty are listed below. The macro has only a typical view, so its
+delays are derated by 10%, and every figure that rests on it is an estimate.
+
+===================================================  ===========================
+path                                                 budget
+===================================================  ===========================
+macro read, 218 ps access with 10% derate, into the  about 450 ps left with the
+tile's input register                                early macro clock
+tile output register to macro address, data and      about 500 ps with the early
+enable (50 ps setup)                                 macro clock
+broadcast repeater to the farthest tile input,       one cycle
+about 250 um
+tile ``term_*`` register to the reduction input      one cycle
+register, about 250 um
+14 x 10 complex multiply                             two cycles
+hold at the macro inputs (50 ps, 8 ps uncertainty)   met by the early macro clock
+against about 30 ps of clock to output at FF         and a hold budget on the
+                                                     tile's ``lb_*`` outputs
+===================================================  ===========================
+
+11 Power and IR drop
+====================
+
+The static IR-drop limit of 3% per rail is shared as 0.75% inside the tile
+and 2.25% at the top, because the drops of the two levels add. The top counts
+3 mW for each line-buffer macro. The top is fed from VDD and VSS bumps of
+16 um on a staggered grid of 50 um per rail, each modelled as source points
+on the M9 straps under its pad. Power is read on the sustained workload at
+the typical corner.
+
+12 Verification
+===============
+
+A bit-exact Python model (``model/hrre_model.py``) follows the interface
+datasheet beat by beat, and ``tests/gen_cases.py`` writes the stimulus and
+the expected output of every testbench run into ``tests/cases/``. The
+self-checking testbench ``tb/hrre_tb.sv`` was written from the
+specification, separately from the RTL. It compares every output beat in
+order, checks that data and flags are 0 whenever ``out_valid`` is low, and
+measures the latency of every output pixel. Its sustained run, workload,
+prints ``FIGURE pixels_per_cycle``, which is 16,384 times the number of
+coverage tiles whose every output pixel arrived, matched the model and met
+the latency bound, divided by the input cycles from the first beat to the
+last, and ``FIGURE latency_max_cycles``.
+
+13 Risks
+========
+
+The risks named in the requirements are met as listed below.
+
+========================================  ==================================================
+risk                                      plan
+========================================  ==================================================
+twelve 32-bit terms converge on the       terms enter the centre from both sides over M6
+centre and fan out to six trees           and M7, with one register stage at the centre's
+                                          edge and the masks at the first adder level
+coverage broadcast from the west edge     one repeater stage, then the tile's own input
+to every tile                             register, both counted in the latency
+112-bit line-buffer buses and the         macros abut their tile's pin edge in the tile's
+218 ps access                             orientation, both buses are registered at the
+                                          tile edge, and the macro clock is early
+the 28-cycle bound leaves little room     5 cycles of reserve, spent only on a stage that
+for wire stages                           a placed run shows to need it
+========================================  ==================================================
