@@ -35,3 +35,7 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[fault]]
+patch = "tests/faults/drop_first_pixel.patch"
+fails = "goals"

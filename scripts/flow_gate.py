@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_gate.py
+# Layout report figures against the open items
+# ============================================================================
+
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+# ---------------------------------------------------------------- rules
+# figure in the report, the failing test, and the sign-off key that may list it
+RULES = [
+    ("setup wns ss (ps)",        lambda value: value < 0, "slack:setup/func/*"),
+    ("hold wns ff (ps)",         lambda value: value < 0, "slack:hold/func/*"),
+    ("unconstrained endpoints",  lambda value: value > 0, "constrained"),
+    ("unmatched constraints",    lambda value: value > 0, "sdc"),
+    ("placement violations",     lambda value: value > 0, "placement"),
+    ("unconnected supply pins",  lambda value: value > 0, "grid"),
+]
+
+
+def pending_keys(path):
+    keys = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, level, item):
+    wanted = f"{level}:{item}"
+    for key in keys:
+        if fnmatch.fnmatchcase(wanted, key) or fnmatch.fnmatchcase(key, wanted):
+            return key
+        if key in (f"{level}:{item.split(':')[0].split('/')[0]}", f"{level}:*"):
+            return key
+    return None
+
+
+def read_figures(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^(.*?\S)\s{2,}(-?[\d.]+)\s*$", line)
+        if match:
+            figures[match[1]] = float(match[2])
+    return figures
+
+
+def main():
+    if len(sys.argv) < 3:
+        print("usage: flow_gate.py PENDING REPORT...")
+        return 2
+    keys = pending_keys(sys.argv[1])
+    failures = 0
+    for report in sys.argv[2:]:
+        level = Path(report).parts[-3]
+        figures = read_figures(report)
+        for figure, failing, item in RULES:
+            if figure not in figures:
+                print(f"FAIL {level}: '{figure}' missing from {report}")
+                failures += 1
+                continue
+            value = figures[figure]
+            if not failing(value):
+                print(f"pass {level}: {figure} {value:g}")
+                continue
+            key = listed(keys, level, item)
+            if key:
+                print(f"open {level}: {figure} {value:g}, listed as {key}")
+            else:
+                print(f"FAIL {level}: {figure} {value:g}, not listed in {sys.argv[1]}")
+                failures += 1
+    print(f"FLOW GATE {'FAIL' if failures else 'PASS'}: {failures} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1 @@
+hrre_tile_MAX_ROUTING_LAYER = M6

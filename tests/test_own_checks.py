@@ -1,0 +1,65 @@
+# ============================================================================
+# test_own_checks.py
+# The project's own layout checks fail on bad inputs
+# ============================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT  = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "own_checks"
+KIT   = Path("/opt/orfs/flow/platforms/asap7/lef")
+
+
+def run(script, *arguments, level="hrre_demo"):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                          capture_output=True, text=True)
+
+
+# ---------------------------------------------------------------- flow gate
+def gate(report, pending, tmp_path):
+    folder = tmp_path / "hrre_demo" / "reports"
+    folder.mkdir(parents=True)
+    (folder / "7_report.rpt").write_text((CASES / report).read_text())
+    return run("flow_gate.py", CASES / pending, folder / "7_report.rpt")
+
+
+def test_gate_passes_clean_report(tmp_path):
+    result = gate("report_good.rpt", "pending_other", tmp_path)
+    assert result.returncode == 0, result.stdout
+
+
+def test_gate_fails_unlisted_negative_slack(tmp_path):
+    result = gate("report_negative.rpt", "pending_other", tmp_path)
+    assert result.returncode == 1
+    assert "setup wns ss (ps) -12, not listed" in result.stdout
+
+
+def test_gate_accepts_listed_negative_slack(tmp_path):
+    result = gate("report_negative.rpt", "pending_setup", tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "listed as hrre_demo:slack:setup/func/*" in result.stdout
+
+
+def test_gate_fails_missing_figure(tmp_path):
+    result = gate("report_short.rpt", "pending_other", tmp_path)
+    assert result.returncode == 1
+    assert "'hold wns ff (ps)' missing" in result.stdout
+
+
+# ---------------------------------------------------------------- floorplan check
+def test_floorplan_fails_bad_tile():
+    result = run("check_floorplan.py", "tile", CASES / "tile_bad.def",
+                 "--lef", KIT / "asap7sc7p5t_28_L_1x_220121a.lef", KIT / "asap7sc7p5t_28_SL_1x_220121a.lef",
+                 "--settings", CASES / "tile_bad_config.mk")
+    assert result.returncode == 1
+    for failure in ("FAIL aspect ratio", "FAIL pin sides", "FAIL SLVT share", "FAIL scan chains", "FAIL routing layers"):
+        assert failure in result.stdout, result.stdout
+
+
+def test_floorplan_fails_missing_file(tmp_path):
+    result = run("check_floorplan.py", "top", tmp_path / "missing.def",
+                 "--lef", KIT / "asap7sc7p5t_28_L_1x_220121a.lef", "--settings", CASES / "tile_bad_config.mk")
+    assert result.returncode == 1
+    assert "check could not run" in result.stdout
