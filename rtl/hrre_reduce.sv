@@ -46,12 +46,12 @@ module hrre_reduce
   localparam int TRIPLE_W    = WPROD_W + $clog2(HALF_GROUPS);
   localparam int TOTAL_W     = TRIPLE_W + 1;
 
-  localparam logic signed [SUM_W-1:0]       GSUM_MAX  =  (SUM_W'(1) <<< (GSUM_W - 1)) - 1'b1;
-  localparam logic signed [SUM_W-1:0]       GSUM_MIN  = -(SUM_W'(1) <<< (GSUM_W - 1));
-  localparam logic [MAG_SUM_W-1:0]          MAG_MAX   = (MAG_SUM_W'(1) << MAG_W) - 1'b1;
-  localparam logic [WPROD_SUM_W-1:0]        WPROD_MAX = (WPROD_SUM_W'(1) << WPROD_W) - 1'b1;
-  localparam logic [TOTAL_W-1:0]            OUT_MAX   = (TOTAL_W'(1) << OUT_W) - 1'b1;
-  localparam logic [ASSIGN_W-1:0]           ASSIGN_OFF = '1;
+  localparam logic signed [SUM_W-1:0] GSUM_MAX   =  (SUM_W'(1) <<< (GSUM_W - 1)) - 1'b1;
+  localparam logic signed [SUM_W-1:0] GSUM_MIN   = -(SUM_W'(1) <<< (GSUM_W - 1));
+  localparam logic [MAG_SUM_W-1:0]    MAG_MAX    = (MAG_SUM_W'(1) << MAG_W) - 1'b1;
+  localparam logic [WPROD_SUM_W-1:0]  WPROD_MAX  = (WPROD_SUM_W'(1) << WPROD_W) - 1'b1;
+  localparam logic [TOTAL_W-1:0]      OUT_MAX    = (TOTAL_W'(1) << OUT_W) - 1'b1;
+  localparam logic [ASSIGN_W-1:0]     ASSIGN_OFF = '1;
 
   // ---------------------------------------------------------------- marker pipeline
   // The marker runs every cycle, with or without a pixel, so that the start
@@ -210,7 +210,8 @@ module hrre_reduce
   // ---------------------------------------------------------------- c16 square partial products
   // Each square is split at bit 9 into high^2 * 2^18 + high * low * 2^10 +
   // low^2. The low square stays below 2^18, so the two squares pack into one
-  // word and need no adder. Bit 1 of a square is always 0 and is not stored.
+  // word and need no adder. Bit 1 of a square is always 0, and bit 0 of the
+  // low squares cannot carry past it, so neither is stored.
   logic c16_clk;
   logic signed [GSUM_W-SQ_SPLIT-1:0] high_i        [GROUPS];
   logic signed [GSUM_W-SQ_SPLIT-1:0] high_q        [GROUPS];
@@ -224,8 +225,8 @@ module hrre_reduce
   logic signed [GSUM_W-1:0]          cross_q       [GROUPS];
   logic [SQ_HIGH_W-2:0]              c16_high_i    [GROUPS];
   logic [SQ_HIGH_W-2:0]              c16_high_q    [GROUPS];
-  logic [SQ_LOW_W-2:0]               c16_low_i     [GROUPS];
-  logic [SQ_LOW_W-2:0]               c16_low_q     [GROUPS];
+  logic [SQ_LOW_W-3:0]               c16_low_i     [GROUPS];
+  logic [SQ_LOW_W-3:0]               c16_low_q     [GROUPS];
   logic signed [GSUM_W-1:0]          c16_cross_i   [GROUPS];
   logic signed [GSUM_W-1:0]          c16_cross_q   [GROUPS];
 
@@ -256,8 +257,8 @@ module hrre_reduce
     for (int g = 0; g < GROUPS; g++) begin
       c16_high_i[g]  <= {square_high_i[g][SQ_HIGH_W-1:2], square_high_i[g][0]};
       c16_high_q[g]  <= {square_high_q[g][SQ_HIGH_W-1:2], square_high_q[g][0]};
-      c16_low_i[g]   <= {square_low_i[g][SQ_LOW_W-1:2], square_low_i[g][0]};
-      c16_low_q[g]   <= {square_low_q[g][SQ_LOW_W-1:2], square_low_q[g][0]};
+      c16_low_i[g]   <= square_low_i[g][SQ_LOW_W-1:2];
+      c16_low_q[g]   <= square_low_q[g][SQ_LOW_W-1:2];
       c16_cross_i[g] <= cross_i[g];
       c16_cross_q[g] <= cross_q[g];
     end
@@ -274,10 +275,8 @@ module hrre_reduce
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      outer_i[g] = {c16_high_i[g][SQ_HIGH_W-2:1], 1'b0, c16_high_i[g][0],
-                    c16_low_i[g][SQ_LOW_W-2:1], 1'b0, c16_low_i[g][0]};
-      outer_q[g] = {c16_high_q[g][SQ_HIGH_W-2:1], 1'b0, c16_high_q[g][0],
-                    c16_low_q[g][SQ_LOW_W-2:1], 1'b0, c16_low_q[g][0]};
+      outer_i[g] = {c16_high_i[g][SQ_HIGH_W-2:1], 1'b0, c16_high_i[g][0], c16_low_i[g], 2'b00};
+      outer_q[g] = {c16_high_q[g][SQ_HIGH_W-2:1], 1'b0, c16_high_q[g][0], c16_low_q[g], 2'b00};
 
       magnitude_sum[g] = MAG_SUM_W'(outer_i[g])
                        + MAG_SUM_W'(outer_q[g])

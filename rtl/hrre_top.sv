@@ -13,9 +13,9 @@ module hrre_top
   input  logic [15:0] in_data,
   input  logic        in_sot,
   // Framing counts pixels, so in_eol is never read.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // verilator lint_off UNUSEDSIGNAL
   input  logic        in_eol,
-  /* verilator lint_on UNUSEDSIGNAL */
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic        out_valid,
   output logic [15:0] out_data,
@@ -24,9 +24,9 @@ module hrre_top
 
   input  logic        scan_en,
   // The top chains on scan_in[27:24] are stitched after synthesis.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [27:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
+  // verilator lint_on UNUSEDSIGNAL
   output logic [27:0] scan_out
 );
 
@@ -154,9 +154,9 @@ module hrre_top
     logic                   lb_wr_en;
     logic [LB_ADDR_W-1:0]   lb_wr_addr;
     logic [LB_DATA_W-1:0]   lb_wr_data;
-    /* verilator lint_off UNUSEDSIGNAL */
+    // verilator lint_off UNUSEDSIGNAL
     logic [RAM_DATA_W-1:0]  rd_data_hi;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // verilator lint_on UNUSEDSIGNAL
 
     hrre_tile u_tile (
       .clk        (clk),
