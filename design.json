@@ -49,7 +49,7 @@
       "+test=idle",
       "+test=malformed",
       "+test=reset_mid",
-      "+test=reset_random",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
       "+test=line_order",
       "+test=resets_back_to_back"
     ]

@@ -38,14 +38,25 @@ clocking and the budgets that implement it.
 5 in this release, and the architecture accepts 3 to 5. The line buffer keeps
 ``TAPS - 1`` previous rows, the halo is ``(TAPS - 1) / 2`` pixels, and the
 output is ``129 - TAPS`` pixels square. The value is chosen after the first
-synthesis to come nearest 24,000 cells per tile and 38,000 at the top. The
-counts for each setting are recorded with the runs.
+synthesis to come nearest 24,000 cells per tile and 38,000 at the top.
+
+The first synthesis at 5 taps gave the counts below (run 001 in runs/). Both
+levels are below the planning estimates, and 5 is the largest value that the
+architecture accepts, so ``TAPS`` stays at 5. Smaller values move the counts
+further from the estimates, so they were not synthesized.
+
+=========  ===========  =========  ===========  ==========
+level      logic cells  registers  clock gates  cell area
+=========  ===========  =========  ===========  ==========
+hrre_tile  13,587       2,043      22           1,936 um2
+hrre_top   24,340       2,762      31           3,248 um2
+=========  ===========  =========  ===========  ==========
 
 3 Units
 =======
 
 The units are listed below, one module per file. The cell figures are the
-planning estimates. Section 14 gives the synthesized counts.
+planning estimates. Section 2 gives the synthesized counts.
 
 ==================  =====  ===================================================  ======
 unit                level  function                                             cells
@@ -206,8 +217,34 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 --------------
 
 Every tile input and output is a register at the tile's edge, so no path
-crosses the boundary combinationally. The tile's budgets are derived from
-the top's paths in section 10.
+crosses the boundary combinationally. The tile's port delays are budgets
+taken from the top's paths, counted from the mean clock arrival at the
+tile's registers, and are listed below with their derivation.
+
+=================================  =====  =====  =====================================================
+ports                              max    min    derivation
+=================================  =====  =====  =====================================================
+cov_*, cfg_*, rst_n, scan_in       300    0      repeater clock to output and a buffered 250 um tree to
+                                                 12 tiles, measured at 262 ps in a trial placement, and
+                                                 about 30 ps of skew between top and tile
+term_*, scan_out                   250    0      about 120 ps across 250 um on M6 and M7 with a repeater
+                                                 in each channel, 30 ps of setup and 30 ps of skew at the
+                                                 reduction input, and 70 ps of reserve for the top
+lb_rd_addr, lb_rd_en, lb_wr_*      120    -25    macro setup of 50 ps, the 50 ps early macro clock and
+                                                 20 ps for spread of that offset. The minimum is the
+                                                 macro hold of 55 ps with its derate, less the early
+                                                 clock, plus the spread
+lb_rd_data                         220    120    the 218 ps access with 10% derate from a clock 50 ps
+                                                 early, 20 ps of spread and the wire. The minimum takes
+                                                 the access with the early derate
+=================================  =====  =====  =====================================================
+
+The negative minimum on the line-buffer outputs makes each output hold for
+25 ps after the tile's clock, so hold padding for the macro inputs lands
+inside the tile, where there are rows for it. In ``scan_shift`` every tile
+port has 1.0 ns of delay, and the line-buffer ports keep their minimums,
+because shifting moves the macro inputs too. The tile load on ``term_*`` is
+10 fF, about 60 um of wire to the first repeater.
 
 9 Floorplan
 ===========
