@@ -29,3 +29,52 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Port budgets, derived from the top's paths in the specification
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["cov_*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name     = ["lb_rd_data*"]
+modes    = ["func"]
+input_ns = [0.120, 0.220]
+
+[[timing.port]]
+name      = ["lb_rd_en", "lb_rd_addr*", "lb_wr_*"]
+modes     = ["func"]
+output_ns = [-0.025, 0.120]
+
+[[timing.port]]
+name      = ["term_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name     = ["lb_rd_data*"]
+modes    = ["scan_shift"]
+input_ns = [0.120, 1.0]
+
+[[timing.port]]
+name      = ["lb_rd_en", "lb_rd_addr*", "lb_wr_*"]
+modes     = ["scan_shift"]
+output_ns = [-0.025, 1.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name    = ["term_*"]
+load_ff = 10.0
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
