@@ -722,7 +722,66 @@ def case_reset_random(rng):
         s.put(1, 1, *s.junk())
     s.reset()
     s.tile(noise(rng, hm.TILE_SIZE, full=0.5))
+    s.idle(hm.RESET_WINDOW + 8)
+
+    # banks left partly unwritten after a reset
+    # A plan gives whether a reset comes first, the weight and assignment
+    # counts, and the coefficient packets of each term in order. In the second
+    # and third plans, each tile's last word before the reset is an item that
+    # is then left unwritten.
+    full = hm.COEFS
+    plans = [
+        (False, 3, hm.TERMS, [("row", full), ("column", full)]),
+        (True, hm.GROUPS, hm.TERMS, [("column", full - 1), ("row", full - 1)]),
+        (True, hm.GROUPS, hm.TERMS, [("column", full), ("row", full - 2)]),
+        (True, hm.GROUPS, 6, [("row", full), ("column", full)]),
+        (True, 3, hm.TERMS, [("row", full), ("column", full)]),
+    ]
+    frames = []
+    for reset, weights, assigned, packets in plans:
+        # A tile's coefficient input register keeps its last word through a
+        # reset. Idle cycles before the first write give a bank that is
+        # wrongly enabled the time to take that word again.
+        if reset:
+            s.reset(garbage=True)
+            s.idle(4)
+        config = moderate_config(rng)
+        s.packet(hm.TARGET_WEIGHT, config.weight[:weights])
+        s.packet(hm.TARGET_ASSIGN, config.assign[:assigned])
+        for k in range(hm.TERMS):
+            for kind, count in packets:
+                s.packet(target_of(kind, k), bank_of(config, kind, k)[:count])
+        frames.append(noise(rng, 6))
+        s.tile(frames[-1])
+        s.idle(hm.RESET_WINDOW + 8)
+    verify_reset_values(s, plans, frames)
     return s
+
+
+def verify_reset_values(s, plans, frames):
+    """Every unwritten item holds its reset value, and its old value would show."""
+    ones = {"weight": (1 << hm.WEIGHT_W) - 1, "assign": (1 << hm.ASSIGN_W) - 1}
+    for index, (reset, weights, assigned, packets) in enumerate(plans):
+        tile = index + 1
+        config = s.tile_configs[tile]
+        changes = [("weight", 0, g) for g in range(weights, hm.GROUPS)]
+        changes += [("assign", 0, k) for k in range(assigned, hm.TERMS)]
+        changes += [(kind, k, item) for kind, count in packets
+                    for k in range(hm.TERMS) for item in range(count, hm.COEFS)]
+        checked = 0
+        for kind, term, item in changes:
+            reset_value = hm.ASSIGN_RESET if kind == "assign" else 0
+            assert int(bank_of(config, kind, term)[item]) == reset_value, (tile, kind, term, item)
+            # Without a reset in front, the old value is the power-up value, all ones.
+            if reset:
+                old = int(bank_of(s.tile_configs[tile - 1], kind, term)[item])
+            else:
+                old = ones.get(kind, -1)
+            if old == reset_value:
+                continue
+            assert visible(config, frames[index], (kind, term, item, old)), (tile, kind, term, item)
+            checked += 1
+        assert checked > 0, tile
 
 
 def case_line_order(rng):
@@ -862,7 +921,9 @@ def check_outputs(name, outputs):
     beats = [o for o in outputs if o.valid]
     assert beats, name
     if name == "reset_random":
-        assert len(beats) == hm.OUT_SIZE ** 2 and not any(o.data for o in beats)
+        blank = hm.OUT_SIZE ** 2
+        assert len(beats) > blank and not any(o.data for o in beats[:blank])
+        assert any(o.data for o in beats[blank:])
     elif name not in ("reset_mid", "resets_back_to_back"):
         assert any(o.data for o in beats), name
 
