@@ -24,9 +24,10 @@ R1    a column packet 1 to 11 beats after a           high      shadow, next and
       words after a start-of-tile landed in that                marker passes (specification, section 6)
       tile
 R2    configuration banks gated only by their         high      the enable of every gated group with reset          bench run ``reset_random`` from a random
-      write never took the synchronous reset, so                registers includes the reset (specification,        start, then a tile with no configuration;
-      terms meant to be disabled added into random              section 7.3)                                        gate-level runs from random starts; the
-      groups                                                                                                        four-state simulation after reset
+      write never took the synchronous reset, so                registers includes the reset (specification,        start, then a tile with no configuration
+      terms meant to be disabled added into random              section 7.3)                                        and tiles after resets with banks left
+      groups                                                                                                        partly unwritten; gate-level runs from
+                                                                                                                    random starts; the four-state simulation
 R3    the write rule put the newest row in            high      write {word[83:0], R(y, x)} (interface datasheet,   bench run ``line_order``: one-hot and
       bits [111:84], which a symmetric kernel hides             section 8)                                          antisymmetric column kernels on every tap
 R4    hold at every macro input missed by about       high      macro clocks about 50 ps early, and a hold budget   flat timing at SS and FF in both modes,
