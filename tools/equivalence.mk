@@ -1,0 +1,95 @@
+# ============================================================================
+# equivalence.mk
+# Equivalence of each level's last netlist with its RTL
+# ============================================================================
+
+# ---------------------------------------------------------------- last netlists
+# The checks and flat timing read the netlist of each level's last layout
+# stage, written from that stage's database. They take the database as it
+# stands and never rerun the layout, so its stamp sums the file itself.
+hrre_tile_DATABASE = $(BUILD)/hrre_tile/6_dplace.odb
+hrre_top_DATABASE  = $(BUILD)/hrre_top/6_dplace.odb
+hrre_tile_NETLIST  = $(BUILD)/hrre_tile/6_dplace.v
+hrre_top_NETLIST   = $(BUILD)/hrre_top/6_dplace.v
+
+$(STAMPS)/6_netlist.md5: FORCE
+	$(call stamp,$(BUILD)/$*/6_dplace.odb flow/write_netlist.tcl,)
+
+$(BUILD)/hrre_tile/6_dplace.v $(BUILD)/hrre_top/6_dplace.v: $(BUILD)/%/6_dplace.v: $(STAMPS)/6_netlist.md5
+	$(call stage,6_netlist,DATABASE=$(BUILD)/$*/6_dplace.odb NETLIST=$@ $(PNR) flow/write_netlist.tcl)
+
+# ---------------------------------------------------------------- settings
+EQCHECK_THREADS  = 4
+EQCHECK_BUDGET   = 1800
+hrre_tile_DESIGN = designs/hrre_tile.json
+hrre_top_DESIGN  = design.json
+
+# RTL files in the order of the level's design description
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $($(1)_DESIGN))
+
+# Slow-corner cells of every flavour in use, then the line-buffer macro
+EQCHECK_LIBERTY = $(shell echo 'source flow/kit.tcl; puts [concat [cell_libs ss] $$macro_lib]' | VT='$(VT)' tclsh)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# ---------------------------------------------------------------- targets
+.PHONY: equivalence eqcheck eqcheck-tile eqcheck-top
+
+equivalence: eqcheck
+
+eqcheck: eqcheck-tile eqcheck-top
+
+# A level without its database fails here, plainly.
+eqcheck-tile eqcheck-top: eqcheck-%:
+	@test -f $(hrre_$*_DATABASE) || { echo "eqcheck-$*: $(hrre_$*_DATABASE) is missing, so hrre_$* has no netlist to check"; exit 1; }
+	@$(MAKE) --no-print-directory $(BUILD)/hrre_$*/eqcheck/pass
+
+# ---------------------------------------------------------------- inputs
+EQCHECK_DIR = $(BUILD)/%/eqcheck
+
+$(EQCHECK_DIR)/setup.md5: FORCE
+	$(call stamp,$($*_DESIGN) $(call design_files,$*) tools/eqcheck.mk tools/eqcheck/job.yaml tools/eqcheck/drop_ports.py,$(VT) $($*_BOXES))
+
+$(EQCHECK_DIR)/job.yaml: $(EQCHECK_DIR)/setup.md5
+	@sed -e 's|@TOP@|$*|' \
+	     -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBERTY),'$(lib)'))|" \
+	     -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET)|' \
+	     tools/eqcheck/job.yaml > $@
+
+# The scan chains end at scan_out, so the reference and the netlist copy
+# both leave it out.
+$(EQCHECK_DIR)/inputs/ref.v: $(EQCHECK_DIR)/job.yaml
+	@mkdir -p $(@D)
+	@echo "$* eqcheck reference"
+	@$(GATESYN) ref --top $* $(addprefix --lib ,$(EQCHECK_LIBERTY)) $(addprefix --blackbox ,$($*_BOXES)) \
+	  --remove-port scan_out --findings $(BUILD)/$*/eqcheck/ref.findings -o $@ $(call design_files,$*) \
+	  > $(BUILD)/$*/eqcheck/ref.log 2>&1 || { tail -n 20 $(BUILD)/$*/eqcheck/ref.log; exit 1; }
+
+# The netlist's stamp holds its path and content, so that a netlist named
+# on the command line is never mistaken for the last one checked.
+$(BUILD)/hrre_tile/eqcheck/netlist.md5: $(hrre_tile_NETLIST)
+$(BUILD)/hrre_top/eqcheck/netlist.md5:  $(hrre_top_NETLIST)
+$(EQCHECK_DIR)/netlist.md5: FORCE
+	$(call stamp,$($*_NETLIST),)
+
+$(EQCHECK_DIR)/inputs/net.v: $(EQCHECK_DIR)/netlist.md5 $(EQCHECK_DIR)/job.yaml
+	@mkdir -p $(@D)
+	@$(PYTHON) tools/eqcheck/drop_ports.py $($*_NETLIST) $@ scan_out
+
+# ---------------------------------------------------------------- check
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs one below. Only
+# exit 0 passes. A difference, a time-out and a refused input all fail.
+$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/inputs/ref.v $(EQCHECK_DIR)/inputs/net.v
+	@rm -f $@
+	@echo "$* eqcheck $($*_NETLIST)"
+	@cd -P $(@D) && start=$$(date +%s.%N); \
+	$(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	awk -v start=$$start -v end=$$(date +%s.%N) -v stage="$* eqcheck" \
+	  'BEGIN { printf "%s %.1f s\n", stage, end - start }' | tee -a runtimes.txt; \
+	grep -q 'Verdict' run.log || tail -n 20 run.log; \
+	grep -h 'Verdict' run.log | sed 's/^.*Verdict/Verdict/'; \
+	if [ $$status -ne 0 ]; then grep -h 'diagnosis' run.log | sed 's/^.*diagnosis/diagnosis/' | head -n 8; exit 1; fi; \
+	grep -h 'Verdict' run.log > pass
