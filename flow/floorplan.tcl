@@ -13,6 +13,11 @@ initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
+# ---------------------------------------------------------------- blocks
+# A level built around blocks and macros places them before the rows are
+# tapped and the grid is laid.
+if {[file exists flow/$level/blocks.tcl]} { source flow/$level/blocks.tcl }
+
 # ---------------------------------------------------------------- taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 

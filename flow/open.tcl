@@ -10,13 +10,21 @@ source flow/kit.tcl
 
 set level   $::env(LEVEL)
 set build   $::env(BUILD_DIR)
-set corners {ss ff}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
+
+# A level built around hardened blocks reads each block's abstract and its
+# timing view of every corner from the block's views folder.
+set blocks    [expr {[info exists ::env(BOXES)] ? $::env(BOXES) : {}}]
+set block_dir [file dirname $build]
 
 # ---------------------------------------------------------------- libraries
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [concat [cell_libs $corner] $macro_lib] {
     read_liberty -corner $corner $lib
+  }
+  foreach block $blocks {
+    read_liberty -corner $corner $block_dir/$block/views/${block}_[dict get $corner_tags $corner].lib
   }
 }
 
@@ -25,6 +33,7 @@ if {[file extension $design_input] eq ".v"} {
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
   read_lef $macro_lef
+  foreach block $blocks { read_lef $block_dir/$block/views/$block.lef }
   read_verilog $design_input
   link_design $level
 } else {

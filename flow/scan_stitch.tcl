@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_stitch.tcl
-# Two scan chains stitched by location after global placement
+# Scan chains stitched by location after global placement
 # ============================================================================
 
 set design_input $::env(BUILD_DIR)/4_gplace.odb
@@ -20,8 +20,9 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 
 # ---------------------------------------------------------------- chain order
-# Chain 0 takes the western half of the flops and chain 1 the eastern half,
-# so the two differ by one flop at most. Each half is cut into an even
+# The level's chains, named by their scan port bits, share the flops from
+# west to east in slices of equal count, the first chain furthest west, so
+# that any two differ by one flop at most. Each slice is cut into an even
 # number of upright strips, walked south in the first, north in the next and
 # so on. A chain then starts and ends at the north edge beside its scan
 # pins. The strip count trades the climbs between strips against the zigzag
@@ -68,9 +69,14 @@ proc chain_end {order} {
   return $order
 }
 
-set half   [expr {[llength $flops] / 2}]
-set chains [list [chain_end [chain_order [lrange $flops 0 $half-1]]] \
-                 [chain_end [chain_order [lrange $flops $half end]]]]
+set chain_ports [expr {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne "" ? $::env(SCAN_CHAINS) : {0 1}}]
+set count       [llength $chain_ports]
+set chains      {}
+for {set slice 0} {$slice < $count} {incr slice} {
+  set first [expr {$slice * [llength $flops] / $count}]
+  set last  [expr {($slice + 1) * [llength $flops] / $count - 1}]
+  lappend chains [chain_end [chain_order [lrange $flops $first $last]]]
+}
 
 # ---------------------------------------------------------------- nets
 proc port_net {name} {
@@ -97,9 +103,9 @@ proc output_net {inst} {
 # The RTL ties scan_out low through a buffer at each port. That buffer stays
 # as the chain's port driver and takes the last flop's output instead.
 set buffer [$db findMaster BUFx2_ASAP7_75t_$primary]
-foreach chain {0 1} {
+foreach chain $chain_ports members $chains {
   set previous [port_net "scan_in\[$chain\]"]
-  foreach flop [lindex $chains $chain] {
+  foreach flop $members {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
@@ -129,7 +135,7 @@ foreach chain {0 1} {
   set pin_box [$port getBBox]
   $driver setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
   $driver setPlacementStatus PLACED
-  puts "scan chain $chain: [llength [lindex $chains $chain]] flops"
+  puts "scan chain $chain: [llength $members] flops"
 }
 
 # ---------------------------------------------------------------- ties left idle

@@ -13,8 +13,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # ---------------------------------------------------------------- swap
 # DFFHQNx1 to x3 and SDFHx1 to x3 share the QN output, so D, CLK and QN move
 # over as they are and the stored value keeps its polarity. The twin takes
-# the flop's name. Scan inputs stay open until the chains are stitched after
-# global placement.
+# the flop's name and its placement group. Scan inputs stay open until the
+# chains are stitched after global placement.
 set swapped 0
 set left    {}
 foreach inst [$block getInsts] {
@@ -23,12 +23,14 @@ foreach inst [$block getInsts] {
     if {[regexp {^(DFF|DHL|DLL|SDF)} $cell]} { lappend left "[$inst getName] ($cell)" }
     continue
   }
-  set name [$inst getName]
-  set nets {}
+  set name  [$inst getName]
+  set group [$inst getGroup]
+  set nets  {}
   foreach pin {D CLK QN} { lappend nets $pin [[$inst findITerm $pin] getNet] }
 
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  if {$group ne "NULL"} { $group addInst $twin }
   foreach {pin net} $nets {
     if {$net ne "NULL"} { [$twin findITerm $pin] connect $net }
   }

@@ -1,0 +1,232 @@
+# ============================================================================
+# Makefile
+# Synthesis and layout stages of the renderer tile and top
+# ============================================================================
+
+THREADS = 8
+VT      = L
+BUILD   = build
+
+include tools/tools.mk
+include flow/hrre_tile/config.mk flow/hrre_top/config.mk
+
+# ---------------------------------------------------------------- sources
+PKG_RTL       = rtl/hrre_pkg.sv
+hrre_tile_RTL = $(PKG_RTL) rtl/hrre_clock_gate.sv rtl/hrre_tile_cfg.sv rtl/hrre_row_pass.sv \
+                rtl/hrre_line_ctrl.sv rtl/hrre_col_pass.sv rtl/hrre_tile.sv
+hrre_top_RTL  = $(PKG_RTL) $(filter-out $(PKG_RTL),$(sort $(wildcard rtl/*.sv)))
+
+hrre_tile_SDC = constraints/hrre_tile.func.sdc
+hrre_top_SDC  = constraints/hrre_top.func.sdc
+
+# The top is built around the hardened tile, which it reads as an abstract
+# and a timing view of each corner.
+hrre_tile_BOXES =
+hrre_top_BOXES  = hrre_tile
+
+VIEW_CORNERS          = SS TT FF
+hrre_tile_VIEW_SOURCE = 6_dplace
+TILE_VIEW_DIR         = $(BUILD)/hrre_tile/views
+TILE_VIEWS            = $(TILE_VIEW_DIR)/hrre_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEW_DIR)/hrre_tile_%.lib)
+hrre_top_BLOCK_VIEWS  = $(TILE_VIEWS)
+
+# ---------------------------------------------------------------- targets
+.PHONY: synth-tile floorplan-tile place-tile views-tile synth-top floorplan-top place-top \
+        flow-ci clean-tile clean-top FORCE
+
+synth-tile:     $(BUILD)/hrre_tile/1_synth.v
+floorplan-tile: $(BUILD)/hrre_tile/2_floorplan.odb
+place-tile:     $(BUILD)/hrre_tile/reports/7_report.rpt
+views-tile:     $(TILE_VIEWS)
+synth-top:      $(BUILD)/hrre_top/1_synth.v
+floorplan-top:  $(BUILD)/hrre_top/2_floorplan.odb
+place-top:      $(BUILD)/hrre_top/reports/7_report.rpt $(BUILD)/hrre_top/reports/8_groute.rpt \
+                $(BUILD)/hrre_top/reports/placed.png
+
+# Each level as far as its flow goes.
+flow-ci: place-tile views-tile synth-top place-top
+
+clean-tile clean-top: clean-%:
+	rm -rf $(BUILD)/hrre_$*
+
+# ---------------------------------------------------------------- content stamps
+# A stamp holds the md5 of a stage's inputs and settings, and is rewritten
+# only when that sum changes. Stages depend on stamps, never on source dates,
+# so a fresh checkout redoes nothing and any changed input redoes its stage
+# and those after it.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } | md5sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$* $(@F): inputs changed"; fi
+endef
+
+# Runs one stage into its log and records how long it took.
+define stage
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "$* $(1)"
+	@start=$$(date +%s.%N); \
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) VT='$(VT)' SDC=$($*_SDC) \
+	  ROUTING_LAYERS=$($*_MIN_ROUTING_LAYER)-$($*_MAX_ROUTING_LAYER) \
+	  UTILIZATION=$($*_UTILIZATION) PLACE_DENSITY=$($*_PLACE_DENSITY) \
+	  BOXES='$($*_BOXES)' SCAN_CHAINS='$($*_SCAN_CHAINS)' \
+	  $(2) > $(BUILD)/$*/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$*/logs/$(1).log; exit 1; }; \
+	awk -v start=$$start -v end=$$(date +%s.%N) -v stage="$* $(1)" \
+	  'BEGIN { printf "%s %.1f s\n", stage, end - start }' | tee -a $(BUILD)/$*/logs/runtimes.txt
+endef
+
+STAMPS     = $(BUILD)/%/stamps
+LAYOUT_KIT = flow/kit.tcl flow/open.tcl flow/$*/config.mk $($*_SDC) $($*_BLOCK_VIEWS)
+
+# Each stamp past the first hangs on the stage before it and sums that
+# stage's stamp, so a stage reruns only when its own inputs or an earlier
+# stage's inputs changed.
+$(STAMPS)/1_synth.md5: FORCE
+	$(call stamp,flow/kit.tcl $(SYNTH_SCRIPT) $($*_RTL) $($*_SDC),$(VT) $($*_BOXES) $(SYNTH_EFFORT))
+
+$(STAMPS)/2_floorplan.md5: $(BUILD)/%/1_synth.v FORCE
+	$(call stamp,$(@D)/1_synth.md5 $(LAYOUT_KIT) flow/floorplan.tcl $(wildcard flow/$*/*.tcl),$(VT) $($*_UTILIZATION))
+
+$(STAMPS)/3_scan.md5: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,$(@D)/2_floorplan.md5 $(LAYOUT_KIT) flow/scan_swap.tcl,$(VT))
+
+$(STAMPS)/4_gplace.md5: $(BUILD)/%/3_scan.odb FORCE
+	$(call stamp,$(@D)/3_scan.md5 $(LAYOUT_KIT) flow/global_place.tcl,$(VT) $($*_PLACE_DENSITY))
+
+$(STAMPS)/5_stitch.md5: $(BUILD)/%/4_gplace.odb FORCE
+	$(call stamp,$(@D)/4_gplace.md5 $(LAYOUT_KIT) flow/scan_stitch.tcl,$(VT))
+
+$(STAMPS)/6_dplace.md5: $(BUILD)/%/5_stitch.odb FORCE
+	$(call stamp,$(@D)/5_stitch.md5 $(LAYOUT_KIT) flow/detail_place.tcl,$(VT))
+
+$(STAMPS)/7_report.md5: $(BUILD)/%/6_dplace.odb FORCE
+	$(call stamp,$(@D)/6_dplace.md5 $(LAYOUT_KIT) flow/report.tcl,$(VT))
+
+# ---------------------------------------------------------------- stages
+$(BUILD)/%/1_synth.v: $(STAMPS)/1_synth.md5
+	$(call stage,1_synth,RTL='$($*_RTL)' BOXES='$($*_BOXES)' SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH))
+
+$(BUILD)/%/2_floorplan.odb: $(STAMPS)/2_floorplan.md5
+	$(call stage,2_floorplan,$(PNR) flow/floorplan.tcl)
+
+$(BUILD)/%/3_scan.odb: $(STAMPS)/3_scan.md5
+	$(call stage,3_scan,$(PNR) flow/scan_swap.tcl)
+
+$(BUILD)/%/4_gplace.odb: $(STAMPS)/4_gplace.md5
+	$(call stage,4_gplace,$(PNR) flow/global_place.tcl)
+
+$(BUILD)/%/5_stitch.odb: $(STAMPS)/5_stitch.md5
+	$(call stage,5_stitch,$(PNR) flow/scan_stitch.tcl)
+
+$(BUILD)/%/6_dplace.odb: $(STAMPS)/6_dplace.md5
+	$(call stage,6_dplace,$(PNR) flow/detail_place.tcl)
+
+$(BUILD)/%/reports/7_report.rpt: $(STAMPS)/7_report.md5
+	$(call stage,7_report,$(PNR) flow/report.tcl)
+	@cat $@
+
+# ---------------------------------------------------------------- tile views
+# The top reads the tile as an abstract and one timing view a corner, each
+# written in a session of its own from the tile's latest database. The
+# views take the tile's constraints less the driving cells, whose delay
+# would otherwise enter every arc. The tile has no clock tree before
+# routing, so the arcs count from an ideal clock.
+
+# Runs one view session of the tile into its log.
+define view
+	@mkdir -p $(TILE_VIEW_DIR)/logs
+	@echo "hrre_tile views $(1)"
+	@start=$$(date +%s.%N); \
+	LEVEL=hrre_tile BUILD_DIR=$(BUILD)/hrre_tile THREADS=$(THREADS) VT='$(VT)' \
+	  SDC=$(TILE_VIEW_DIR)/hrre_tile.views.sdc VIEW=$(1) VIEW_SOURCE=$(hrre_tile_VIEW_SOURCE) \
+	  ROUTING_LAYERS=$(hrre_tile_MIN_ROUTING_LAYER)-$(hrre_tile_MAX_ROUTING_LAYER) \
+	  $(PNR) flow/views.tcl > $(TILE_VIEW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(TILE_VIEW_DIR)/logs/$(1).log; exit 1; }; \
+	awk -v start=$$start -v end=$$(date +%s.%N) -v stage="hrre_tile views $(1)" \
+	  'BEGIN { printf "%s %.1f s\n", stage, end - start }' | tee -a $(TILE_VIEW_DIR)/logs/runtimes.txt
+endef
+
+$(TILE_VIEW_DIR)/stamps/views.md5: $(BUILD)/hrre_tile/$(hrre_tile_VIEW_SOURCE).odb FORCE
+	$(call stamp,$(BUILD)/hrre_tile/stamps/$(hrre_tile_VIEW_SOURCE).md5 flow/kit.tcl flow/open.tcl \
+	  flow/views.tcl flow/hrre_tile/config.mk $(hrre_tile_SDC),$(VT) $(hrre_tile_VIEW_SOURCE))
+
+$(TILE_VIEW_DIR)/hrre_tile.views.sdc: $(TILE_VIEW_DIR)/stamps/views.md5
+	grep -v '^set_driving_cell' $(hrre_tile_SDC) > $@
+
+$(TILE_VIEW_DIR)/hrre_tile.lef: $(TILE_VIEW_DIR)/hrre_tile.views.sdc
+	$(call view,lef)
+
+$(TILE_VIEW_DIR)/hrre_tile_%.lib: $(TILE_VIEW_DIR)/hrre_tile.views.sdc
+	$(call view,$*)
+
+# The top's floorplan waits for the views it reads.
+$(BUILD)/hrre_top/stamps/2_floorplan.md5: $(TILE_VIEWS)
+
+# ---------------------------------------------------------------- top global route
+# A first global route of the placed top gives its congestion and its timing
+# on routed wire estimates.
+$(STAMPS)/8_groute.md5: $(BUILD)/%/6_dplace.odb FORCE
+	$(call stamp,$(@D)/6_dplace.md5 $(LAYOUT_KIT) flow/$*/global_route.tcl,$(VT))
+
+$(BUILD)/%/reports/8_groute.rpt: $(STAMPS)/8_groute.md5
+	$(call stage,8_groute,$(PNR) flow/$*/global_route.tcl)
+	@cat $@
+
+# ---------------------------------------------------------------- pictures
+# The layout tools draw no pictures, so OpenROAD draws the placed DEF.
+OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+$(STAMPS)/8_picture.md5: $(BUILD)/%/6_dplace.odb FORCE
+	$(call stamp,$(@D)/6_dplace.md5 flow/kit.tcl flow/picture.tcl $($*_BLOCK_VIEWS),$(VT))
+
+$(BUILD)/%/reports/placed.png: $(STAMPS)/8_picture.md5
+	$(call stage,8_picture,DEF=$(BUILD)/$*/6_dplace.def IMAGE=$@ $(OPENROAD) flow/picture.tcl)
+
+# Keep every stamp and database that a chain of patterns builds.
+.SECONDARY:
+
+# ============================================================================
+# Checks and continuous integration
+# ============================================================================
+
+include tools/equivalence.mk flow/flat.mk
+
+PYTHON    ?= python3
+SIGNOFF    = signoff
+CI_OUT     = $(BUILD)/ci
+LEVELS     = hrre_tile hrre_top
+
+.PHONY: ci test-model bench-ci early-ci floorplan-check flow-gate
+
+# Model and own-check tests
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# Bench, coverage and mutants at both levels
+bench-ci:
+	$(SIGNOFF) lock
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$$level.bench || exit 1; \
+	done
+
+# Constraints of each placed level
+early-ci: flow-ci
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/6_dplace.def --out $(CI_OUT)/$$level.early || exit 1; \
+	done
+
+# Placed designs against the floorplan and scan targets
+floorplan-check: flow-ci
+	$(PYTHON) scripts/check_floorplan.py tile $(BUILD)/hrre_tile/6_dplace.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --settings flow/hrre_tile/config.mk
+	$(PYTHON) scripts/check_floorplan.py top $(BUILD)/hrre_top/6_dplace.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(BUILD)/hrre_tile/views/hrre_tile.lef \
+	  --settings flow/hrre_top/config.mk
+
+# Layout results against the open items
+flow-gate: flow-ci
+	$(PYTHON) scripts/flow_gate.py signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/7_report.rpt)
+
+ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing

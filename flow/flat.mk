@@ -1,0 +1,56 @@
+# ============================================================================
+# flat.mk
+# Parasitics and sessions of the flat top timing
+# ============================================================================
+
+FLAT         = $(BUILD)/flat
+FLAT_MODES   = func scan_shift
+FLAT_CORNERS = ss ff
+FLAT_RUNS    = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode).$(corner)/summary.txt))
+
+# ---------------------------------------------------------------- parasitics
+# Placement leaves no extracted SPEF, so each level's parasitics are
+# estimated from its placed database with the flow's wire values. Like the
+# netlists, they take the database as it stands.
+hrre_tile_SPEF = $(FLAT)/hrre_tile.spef
+hrre_top_SPEF  = $(FLAT)/hrre_top.spef
+
+$(FLAT)/stamps/%.spef.md5: FORCE
+	$(call stamp,$($*_DATABASE) flow/kit.tcl flow/flat_parasitics.tcl $($*_SDC),$(VT))
+
+$(FLAT)/hrre_tile.spef $(FLAT)/hrre_top.spef: $(FLAT)/%.spef: $(FLAT)/stamps/%.spef.md5
+	@mkdir -p $(FLAT)/logs
+	@echo "$* parasitics"
+	@DATABASE=$($*_DATABASE) SDC=$($*_SDC) SPEF=$@ VT='$(VT)' $(PNR) flow/flat_parasitics.tcl \
+	  > $(FLAT)/logs/$*.spef.log 2>&1 || { tail -n 20 $(FLAT)/logs/$*.spef.log; exit 1; }
+
+# ---------------------------------------------------------------- sessions
+# One session for each mode and corner. Its stamp sums the netlists and
+# parasitics too, so that files named on the command line count.
+# Static rules make a missing input an error rather than a stale pass.
+FLAT_INPUTS = $(hrre_top_NETLIST) $(hrre_tile_NETLIST) $(hrre_top_SPEF) $(hrre_tile_SPEF)
+
+$(FLAT_RUNS:summary.txt=inputs.md5): $(FLAT)/%/inputs.md5: $(FLAT_INPUTS) FORCE
+	$(call stamp,$(FLAT_INPUTS) flow/kit.tcl flow/flat_timing.tcl constraints/hrre_top.$(basename $*).sdc,$(VT))
+
+$(FLAT_RUNS): $(FLAT)/%/summary.txt: $(FLAT)/%/inputs.md5
+	@rm -f $@
+	@echo "flat timing $(basename $*) $(subst .,,$(suffix $*))"
+	@start=$$(date +%s.%N); \
+	MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) REPORT_DIR=$(@D) VT='$(VT)' \
+	  TOP_NETLIST=$(hrre_top_NETLIST) TILE_NETLIST=$(hrre_tile_NETLIST) \
+	  TOP_SPEF=$(hrre_top_SPEF) TILE_SPEF=$(hrre_tile_SPEF) \
+	  $(PNR) flow/flat_timing.tcl > $(@D)/flat.log 2>&1 || { tail -n 20 $(@D)/flat.log; exit 1; }; \
+	awk -v start=$$start -v end=$$(date +%s.%N) -v run="flat timing $*" \
+	  'BEGIN { printf "%s %.1f s\n", run, end - start }' | tee -a $(FLAT)/runtimes.txt
+
+# ---------------------------------------------------------------- target
+.PHONY: flat-timing
+
+# Both levels have to be placed first, and a missing database fails here.
+flat-timing:
+	@for database in $(hrre_tile_DATABASE) $(hrre_top_DATABASE); do \
+	  test -f $$database || { echo "flat-timing: $$database is missing, so that level is not placed yet"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory $(FLAT_RUNS)
+	@cat $(FLAT_RUNS)

@@ -1,0 +1,200 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat timing of the top across the tile boundary
+# ============================================================================
+
+source flow/kit.tcl
+
+set mode    $::env(MODE)
+set corner  $::env(CORNER)
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+# ---------------------------------------------------------------- libraries
+# One corner per session. No LEF is read, so the design links from Liberty
+# alone and keeps the tile hierarchy that read_spef -path needs.
+foreach lib [concat [cell_libs $corner] $macro_lib] {
+  read_liberty $lib
+}
+
+# ---------------------------------------------------------------- netlists
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design hrre_top
+
+# A copy whose module is missing links as an empty box and its paths vanish
+# without an error, so every copy must hold the tile's cells.
+set tiles [get_cells -quiet g_term*.u_tile]
+if {![llength $tiles]} {
+  error "flat timing: the top netlist holds no tile copy"
+}
+foreach tile $tiles {
+  if {![llength [get_cells -quiet [get_full_name $tile]/*]]} {
+    error "flat timing: [get_full_name $tile] is not linked to the tile netlist"
+  }
+}
+
+# ---------------------------------------------------------------- parasitics
+read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+
+# ---------------------------------------------------------------- clocks
+# Until a tree drives the register clock pins through buffers, the clocks
+# stay ideal as in the placed flow of each level.
+set clock_tree_built 0
+set nets_seen {}
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -of_objects $pin]
+  if {[dict exists $nets_seen [get_full_name $net]]} continue
+  dict set nets_seen [get_full_name $net] 1
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set clock_tree_built 1
+    }
+  }
+  if {$clock_tree_built} break
+}
+
+# ---------------------------------------------------------------- constraints
+# The port budgets count from the mean clock arrival, which the constraints
+# find from clock_tree_built and the parasitics read above.
+read_sdc constraints/hrre_top.$mode.sdc
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------- checks
+# Every report must reach its file and every crossing must hold a path, or
+# the session fails.
+proc written {file} {
+  if {![file exists $file] || [file size $file] == 0} {
+    error "flat timing: $file was not written"
+  }
+}
+
+report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
+written $reports/annotation.rpt
+set channel    [open $reports/annotation.rpt]
+set annotation [read $channel]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "flat timing: $reports/annotation.rpt cannot be read"
+}
+
+# The estimates leave out constant nets, clock nets and outputs that drive
+# nothing. Any other driver without parasitics, or a clock driver once a
+# tree exists, is timed with no wire and fails the session.
+set missing {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  set pin  [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  if {[get_property $pin slack_max] eq "INF"} continue
+  if {!$clock_tree_built && [llength [get_property $pin clocks]]} continue
+  if {![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} continue
+  lappend missing $name
+}
+if {[llength $missing] || $partial} {
+  error "flat timing: [llength $missing] timed drivers and $partial in part have no parasitics, such as [lindex $missing 0]"
+}
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
+foreach file {setup hold} {
+  written $reports/$file.rpt
+}
+
+# ---------------------------------------------------------------- crossings
+set tile_names [lmap tile $tiles { get_full_name $tile }]
+proc tile_pins {args} {
+  set pins {}
+  foreach tile $::tile_names {
+    foreach pattern $args { lappend pins {*}[get_pins -quiet $tile/$pattern] }
+  }
+  return $pins
+}
+
+proc registers {pattern} {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[string match $pattern [get_full_name $cell]]} { lappend cells $cell }
+  }
+  return $cells
+}
+
+# Writes the worst late and early paths of one crossing and returns their
+# slacks, ends and clock arrivals.
+proc crossing {name args} {
+  set file $::reports/$name.rpt
+  set format [expr {$::clock_tree_built ? "full_clock_expanded" : "full"}]
+  report_checks -path_delay max -format $format -fields {slew cap fanout} -digits 1 {*}$args > $file
+  report_checks -path_delay min -format $format -fields {slew cap fanout} -digits 1 {*}$args >> $file
+  report_checks -path_delay max -group_path_count 20 -format end -digits 1 {*}$args >> $file
+  written $file
+
+  set late  [find_timing_paths -path_delay max {*}$args]
+  set early [find_timing_paths -path_delay min {*}$args]
+  if {![llength $late] || ![llength $early]} {
+    error "flat timing: no path across $name"
+  }
+  set late  [lindex $late 0]
+  set early [lindex $early 0]
+  set launch  [get_property $late startpoint]
+  set capture [get_property $late endpoint]
+
+  # Clock arrival of the worst setup path, late at launch and early at
+  # capture
+  set arrival ideal
+  if {$::clock_tree_built} {
+    set launch_clock [get_pins -of_objects [get_cells -of_objects $launch] -filter "is_register_clock == 1"]
+    set arrival [format "%.1f %.1f" \
+      [get_property [lindex $launch_clock 0] arrival_max_rise] \
+      [get_property [get_property $late endpoint_clock_pin] arrival_min_rise]]
+  }
+  list [get_property $late slack] [get_property $early slack] \
+    [get_full_name $launch] [get_full_name $capture] $arrival
+}
+
+set broadcast [registers u_broadcast.*]
+set reduction [registers u_reduce.*]
+if {![llength $broadcast] || ![llength $reduction]} {
+  error "flat timing: the broadcast or reduction registers are missing"
+}
+
+set crossings [dict create]
+dict set crossings "broadcast to tile" [crossing broadcast_to_tile \
+  -from $broadcast -through [tile_pins cov_* cfg_* rst_n]]
+dict set crossings "term to reduction" [crossing term_to_reduction \
+  -through [tile_pins term_*] -to $reduction]
+dict set crossings "lb_* to macros"    [crossing tile_to_macros \
+  -through [tile_pins lb_rd_en lb_rd_addr* lb_wr_*]]
+dict set crossings "macros to lb_rd"   [crossing macros_to_tile \
+  -through [tile_pins lb_rd_data*]]
+
+# ---------------------------------------------------------------- summary
+set summary [open $reports/summary.txt w]
+puts $summary "flat timing $mode $corner"
+foreach {label value} [list \
+    "top netlist"        $::env(TOP_NETLIST) \
+    "tile netlist"       "$::env(TILE_NETLIST), [llength $tiles] copies" \
+    "top parasitics"     $::env(TOP_SPEF) \
+    "tile parasitics"    $::env(TILE_SPEF) \
+    "unannotated"        "$unannotated drivers, none of them timed" \
+    "clocks"             [expr {$clock_tree_built ? "propagated" : "ideal"}] \
+    "setup wns (ps)"     [format %.1f [worst_slack -max]] \
+    "setup tns (ps)"     [format %.1f [total_negative_slack -max]] \
+    "hold wns (ps)"      [format %.1f [worst_slack -min]] \
+    "hold tns (ps)"      [format %.1f [total_negative_slack -min]]] {
+  puts $summary [format "  %-20s %s" $label $value]
+}
+puts $summary [format "  %-20s %8s %8s  %-13s %s" crossing "setup" "hold" "clock (ps)" "worst setup path"]
+dict for {label figures} $crossings {
+  lassign $figures setup hold launch capture arrival
+  puts $summary [format "  %-20s %8.1f %8.1f  %-13s %s -> %s" $label $setup $hold $arrival $launch $capture]
+}
+close $summary
+written $reports/summary.txt

@@ -1,0 +1,28 @@
+# ============================================================================
+# views.tcl
+# Abstract or one corner's timing view of a level
+# ============================================================================
+
+# VIEW is lef or a corner tag. Each timing view is written in a session that
+# loads its own corner alone, since with several corners loaded every view
+# takes the slow corner's clock-to-output delays.
+set view         $::env(VIEW)
+set design_input $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
+set views        $::env(BUILD_DIR)/views
+if {$view ne "lef"} { set ::env(CORNERS) [string tolower $view] }
+source flow/open.tcl
+
+file mkdir $views
+
+# ---------------------------------------------------------------- view
+if {$view eq "lef"} {
+  # Every layer that the level routes or draws on is closed over the whole
+  # die, so that the top crosses it on M6 and M7 only.
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+} else {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  write_timing_model -corner $corners -library_name ${level}_$view -cell_name $level \
+    $views/${level}_$view.lib
+}
