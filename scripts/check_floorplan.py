@@ -155,36 +155,50 @@ def pin_index(design):
     return index
 
 
+def next_links(design, index, net, stop_ports, through_blocks, depth=12):
+    """Chain pins reached from a net through buffers and inverters: flop SI pins, scan outputs, block scan inputs."""
+    found, frontier, seen = [], [net], {net}
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            for inst, pin in design["nets"].get(current, []):
+                if inst == "PIN":
+                    if pin in stop_ports:
+                        found.append(("PIN", pin))
+                    continue
+                master = design["components"].get(inst, ("",))[0]
+                if pin == "SI" and FLOP.match(master):
+                    found.append((inst, pin))
+                elif master in through_blocks and pin.startswith("scan_in"):
+                    found.append((inst, pin))
+                elif pin == "A" and BUFFER.match(master):
+                    for output in index.get((inst, "Y"), []):
+                        if output not in seen:
+                            seen.add(output)
+                            following.append(output)
+        frontier = following
+    return found
+
+
 def trace_chain(design, index, start_port, stop_ports, through_blocks):
-    """Flops met from a scan input port to a scan output port, following SI to QN and buffers."""
+    """Flops met from a scan input port to a scan output port, following SI to QN through buffers."""
     nets = index.get(("PIN", start_port), [])
-    flops, seen = 0, set()
-    while nets:
-        net = nets[0]
-        if net in seen:
+    flops, visited = 0, set()
+    while len(nets) == 1:
+        links = next_links(design, index, nets[0], stop_ports, through_blocks)
+        if len(links) != 1:
             return None
-        seen.add(net)
-        following = None
-        for inst, pin in design["nets"][net]:
-            if inst == "PIN" and pin in stop_ports:
-                return flops, pin
-            if inst == "PIN":
-                continue
-            master = design["components"].get(inst, ("",))[0]
-            if pin == "SI" and FLOP.match(master):
-                flops += 1
-                following = index.get((inst, "QN"), []) or index.get((inst, "Q"), [])
-                break
-            if master in through_blocks and pin.startswith("scan_in"):
-                following = index.get((inst, pin.replace("scan_in", "scan_out")), [])
-                break
-        if following is None:
-            buffers = [(inst, pin) for inst, pin in design["nets"][net]
-                       if inst != "PIN" and pin == "A" and BUFFER.match(design["components"].get(inst, ("",))[0])]
-            if len(buffers) != 1:
-                return None
-            following = index.get((buffers[0][0], "Y"), [])
-        nets = following
+        inst, pin = links[0]
+        if inst == "PIN":
+            return flops, pin
+        if inst in visited:
+            return None
+        visited.add(inst)
+        if pin == "SI":
+            flops += 1
+            nets = index.get((inst, "QN"), []) or index.get((inst, "Q"), [])
+        else:
+            nets = index.get((inst, pin.replace("scan_in", "scan_out")), [])
     return None
 
 
@@ -259,7 +273,7 @@ def check_top(args, report):
         tile_box = box(design, tile, sizes)
         stack = []
         for part in ("lo", "hi"):
-            macro = f"g_term[{k}].u_line_ram_{part}"
+            macro = f"g_term[{k}].u_line_ram_{part}.u_regfile"
             if macro not in design["components"]:
                 report.item(False, f"macro {macro} missing")
                 continue
