@@ -7,9 +7,9 @@
 # The checks and flat timing read the netlist of each level's last layout
 # stage, written from that stage's database. They take the database as it
 # stands and never rerun the layout, so its stamp sums the file itself.
-hrre_tile_DATABASE = $(BUILD)/hrre_tile/6_dplace.odb
+hrre_tile_DATABASE = $(BUILD)/hrre_tile/final.odb
 hrre_top_DATABASE  = $(BUILD)/hrre_top/6_dplace.odb
-hrre_tile_NETLIST  = $(BUILD)/hrre_tile/6_dplace.v
+hrre_tile_NETLIST  = $(BUILD)/hrre_tile/final.v
 hrre_top_NETLIST   = $(BUILD)/hrre_top/6_dplace.v
 
 $(STAMPS)/6_netlist.md5: FORCE

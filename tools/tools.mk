@@ -15,3 +15,6 @@ SYNTH        = $(GATESYN) $(SYNTH_SCRIPT)
 
 # ---------------------------------------------------------------- layout
 PNR          = $(LAYPNR) -no_splash -threads $(THREADS) -exit
+
+# The tree builder spends skew on timing unless its own -max_skew bounds it.
+TREE_OPTIONS = -max_skew $($*_CLOCK_SKEW)
