@@ -25,18 +25,22 @@ hrre_tile_BOXES =
 hrre_top_BOXES  = hrre_tile
 
 VIEW_CORNERS          = SS TT FF
-hrre_tile_VIEW_SOURCE = 6_dplace
+hrre_tile_VIEW_STAGE  = 11_final
+hrre_tile_VIEW_SOURCE = final
 TILE_VIEW_DIR         = $(BUILD)/hrre_tile/views
 TILE_VIEWS            = $(TILE_VIEW_DIR)/hrre_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEW_DIR)/hrre_tile_%.lib)
 hrre_top_BLOCK_VIEWS  = $(TILE_VIEWS)
 
 # ---------------------------------------------------------------- targets
-.PHONY: synth-tile floorplan-tile place-tile views-tile synth-top floorplan-top place-top \
-        flow-ci clean-tile clean-top FORCE
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile synth-top \
+        floorplan-top place-top flow-ci clean-tile clean-top FORCE
 
 synth-tile:     $(BUILD)/hrre_tile/1_synth.v
 floorplan-tile: $(BUILD)/hrre_tile/2_floorplan.odb
 place-tile:     $(BUILD)/hrre_tile/reports/7_report.rpt
+cts-tile:       $(BUILD)/hrre_tile/7_cts.odb
+route-tile:     $(BUILD)/hrre_tile/9_droute.odb
+final-tile:     $(BUILD)/hrre_tile/final.gds
 views-tile:     $(TILE_VIEWS)
 synth-top:      $(BUILD)/hrre_top/1_synth.v
 floorplan-top:  $(BUILD)/hrre_top/2_floorplan.odb
@@ -44,7 +48,7 @@ place-top:      $(BUILD)/hrre_top/reports/7_report.rpt $(BUILD)/hrre_top/reports
                 $(BUILD)/hrre_top/reports/placed.png
 
 # Each level as far as its flow goes.
-flow-ci: place-tile views-tile synth-top place-top
+flow-ci: place-tile final-tile views-tile synth-top place-top
 
 clean-tile clean-top: clean-%:
 	rm -rf $(BUILD)/hrre_$*
@@ -125,12 +129,62 @@ $(BUILD)/%/reports/7_report.rpt: $(STAMPS)/7_report.md5
 	$(call stage,7_report,$(PNR) flow/report.tcl)
 	@cat $@
 
+# ---------------------------------------------------------------- routed levels
+# A routed level goes on from its placement through the clock tree, global
+# and detailed routing and a repair round on extracted parasitics, to fill
+# and its final database, netlist, parasitics and GDS. These stages load
+# the typical corner too, at which clock slew is judged.
+ROUTED_LEVELS = hrre_tile
+ROUTE_CORNERS = ss ff tt
+ROUTE_KIT     = $(LAYOUT_KIT) flow/summary.tcl
+ROUTE_STAGE   = CORNERS='$(ROUTE_CORNERS)' HOLD_MARGIN=$($*_HOLD_MARGIN)
+KLAYOUT       = klayout -b
+
+routed = $(ROUTED_LEVELS:%=$(BUILD)/%/$(1))
+
+$(call routed,stamps/7_cts.md5): $(STAMPS)/7_cts.md5: $(BUILD)/%/6_dplace.odb FORCE
+	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl,$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN))
+
+$(call routed,stamps/8_groute.md5): $(STAMPS)/8_groute.md5: $(BUILD)/%/7_cts.odb FORCE
+	$(call stamp,$(@D)/7_cts.md5 $(ROUTE_KIT) flow/global_route.tcl,$(VT) $($*_HOLD_MARGIN))
+
+$(call routed,stamps/9_droute.md5): $(STAMPS)/9_droute.md5: $(BUILD)/%/8_groute.odb FORCE
+	$(call stamp,$(@D)/8_groute.md5 $(ROUTE_KIT) flow/detail_route.tcl,$(VT))
+
+$(call routed,stamps/10_eco.md5): $(STAMPS)/10_eco.md5: $(BUILD)/%/9_droute.odb FORCE
+	$(call stamp,$(@D)/9_droute.md5 $(ROUTE_KIT) flow/eco.tcl,$(VT) $($*_HOLD_MARGIN))
+
+$(call routed,stamps/11_final.md5): $(STAMPS)/11_final.md5: $(BUILD)/%/10_eco.odb FORCE
+	$(call stamp,$(@D)/10_eco.md5 $(ROUTE_KIT) flow/final.tcl,$(VT))
+
+$(call routed,stamps/12_gds.md5): $(STAMPS)/12_gds.md5: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(@D)/11_final.md5 flow/merge_gds.py,$(VT))
+
+$(call routed,7_cts.odb): $(BUILD)/%/7_cts.odb: $(STAMPS)/7_cts.md5
+	$(call stage,7_cts,$(ROUTE_STAGE) TREE_OPTIONS='$(TREE_OPTIONS)' $(PNR) flow/cts.tcl)
+
+$(call routed,8_groute.odb): $(BUILD)/%/8_groute.odb: $(STAMPS)/8_groute.md5
+	$(call stage,8_groute,$(ROUTE_STAGE) $(PNR) flow/global_route.tcl)
+
+$(call routed,9_droute.odb): $(BUILD)/%/9_droute.odb: $(STAMPS)/9_droute.md5
+	$(call stage,9_droute,$(ROUTE_STAGE) $(PNR) flow/detail_route.tcl)
+
+$(call routed,10_eco.odb): $(BUILD)/%/10_eco.odb: $(STAMPS)/10_eco.md5
+	$(call stage,10_eco,$(ROUTE_STAGE) $(PNR) flow/eco.tcl)
+
+$(call routed,final.odb): $(BUILD)/%/final.odb: $(STAMPS)/11_final.md5
+	$(call stage,11_final,$(ROUTE_STAGE) $(PNR) flow/final.tcl)
+	@cat $(BUILD)/$*/reports/11_final.rpt
+
+$(call routed,final.gds): $(BUILD)/%/final.gds: $(STAMPS)/12_gds.md5
+	$(call stage,12_gds,$(KLAYOUT) -r flow/merge_gds.py)
+
 # ---------------------------------------------------------------- tile views
 # The top reads the tile as an abstract and one timing view a corner, each
-# written in a session of its own from the tile's latest database. The
+# written in a session of its own from the tile's final database. The
 # views take the tile's constraints less the driving cells, whose delay
-# would otherwise enter every arc. The tile has no clock tree before
-# routing, so the arcs count from an ideal clock.
+# would otherwise enter every arc. With the extracted parasitics of the
+# routed tile, the arcs count through its clock tree.
 
 # Runs one view session of the tile into its log.
 define view
@@ -147,7 +201,7 @@ define view
 endef
 
 $(TILE_VIEW_DIR)/stamps/views.md5: $(BUILD)/hrre_tile/$(hrre_tile_VIEW_SOURCE).odb FORCE
-	$(call stamp,$(BUILD)/hrre_tile/stamps/$(hrre_tile_VIEW_SOURCE).md5 flow/kit.tcl flow/open.tcl \
+	$(call stamp,$(BUILD)/hrre_tile/stamps/$(hrre_tile_VIEW_STAGE).md5 flow/kit.tcl flow/open.tcl \
 	  flow/views.tcl flow/hrre_tile/config.mk $(hrre_tile_SDC),$(VT) $(hrre_tile_VIEW_SOURCE))
 
 $(TILE_VIEW_DIR)/hrre_tile.views.sdc: $(TILE_VIEW_DIR)/stamps/views.md5

@@ -12,13 +12,14 @@ FLAT_RUNS    = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(F
 # Placement leaves no extracted SPEF, so each level's parasitics are
 # estimated from its placed database with the flow's wire values. Like the
 # netlists, they take the database as it stands.
-hrre_tile_SPEF = $(FLAT)/hrre_tile.spef
+# The routed tile gives its extracted parasitics instead.
+hrre_tile_SPEF = $(BUILD)/hrre_tile/final.spef
 hrre_top_SPEF  = $(FLAT)/hrre_top.spef
 
 $(FLAT)/stamps/%.spef.md5: FORCE
 	$(call stamp,$($*_DATABASE) flow/kit.tcl flow/flat_parasitics.tcl $($*_SDC),$(VT))
 
-$(FLAT)/hrre_tile.spef $(FLAT)/hrre_top.spef: $(FLAT)/%.spef: $(FLAT)/stamps/%.spef.md5
+$(FLAT)/hrre_top.spef: $(FLAT)/%.spef: $(FLAT)/stamps/%.spef.md5
 	@mkdir -p $(FLAT)/logs
 	@echo "$* parasitics"
 	@DATABASE=$($*_DATABASE) SDC=$($*_SDC) SPEF=$@ VT='$(VT)' $(PNR) flow/flat_parasitics.tcl \

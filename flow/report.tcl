@@ -43,6 +43,28 @@ foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} { incr flavour($vt) }
 }
 
+# ---------------------------------------------------------------- integrity
+# Each figure is zero on a clean placement. The flow gate holds them to the
+# open items.
+check_setup -verbose -unconstrained_endpoints > $reports/7_unconstrained.rpt
+set unconstrained 0
+set report_file [open $reports/7_unconstrained.rpt]
+foreach line [split [read $report_file] "\n"] {
+  if {[regexp {^\s+\S+} $line]} { incr unconstrained }
+}
+close $report_file
+
+set placement_violations [expr {[catch {check_placement -verbose -report_file_name $reports/7_placement.rpt}] ? 1 : 0}]
+
+set unconnected_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected_supply
+    }
+  }
+}
+
 set core      [$block getCoreArea]
 set die       [$block getDieArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
@@ -62,7 +84,10 @@ foreach {label value} [list \
     "buffers"            $buffers \
     "LVT share (%)"      [format %.1f [expr {100.0 * $flavour(L) / $cells}]] \
     "RVT share (%)"      [format %.1f [expr {100.0 * $flavour(R) / $cells}]] \
-    "SLVT share (%)"     [format %.1f [expr {100.0 * $flavour(SL) / $cells}]]] {
-  puts $summary [format "%-20s %s" $label $value]
+    "SLVT share (%)"     [format %.1f [expr {100.0 * $flavour(SL) / $cells}]] \
+    "unconstrained endpoints" $unconstrained \
+    "placement violations"    $placement_violations \
+    "unconnected supply pins" $unconnected_supply] {
+  puts $summary [format "%-24s %s" $label $value]
 }
 close $summary

@@ -43,5 +43,8 @@ if {[llength $left]} {
 }
 puts "scan swap: $swapped flops replaced"
 
+# The twins are new instances, so their supply pins join the grid here.
+global_connect
+
 report_design_area
 write_db $build/3_scan.odb
