@@ -3,7 +3,7 @@
 # Sign-off configuration of the renderer top level
 # ------------------------------------------------------------------
 
-include  = "signoff/hrre_top.limits.toml"
+include  = ["signoff/hrre_top.limits.toml", "signoff/hrre_top.power.toml"]
 design   = "design.json"
 patience = 4
 
