@@ -1,0 +1,96 @@
+# ============================================================================
+# simulation.mk
+# Scan shift of the netlists and four-state start of the RTL
+# ============================================================================
+
+SIM_DIR     = $(BUILD)/sim
+SIM_THREADS = 4
+SIM_TIMEOUT = 300
+SIM         = timeout $(SIM_TIMEOUT) $(POPPY) sim --threads $(SIM_THREADS)
+
+# ---------------------------------------------------------------- netlists
+# Each level's last netlist, the routed one where it exists. Name another on
+# the command line, e.g. SIM_TOP_NETLIST=build/hrre_top/final.v.
+last_netlist     = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/6_dplace.v)
+SIM_TILE_NETLIST = $(call last_netlist,hrre_tile)
+SIM_TOP_NETLIST  = $(call last_netlist,hrre_top)
+
+# ---------------------------------------------------------------- cell models
+# The kit ships behavioural models of its RVT cells only, and the netlists
+# use the L flavour, so the models are renamed into the build. Timing
+# checks stay off, and the flops and latches start at X.
+SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELL_DIR  = $(SIM_DIR)/cells
+SIM_CELLS     = $(addprefix $(SIM_CELL_DIR)/,AO OA INVBUF SEQ SIMPLE empty)
+
+$(SIM_CELL_DIR)/%: FORCE
+	@mkdir -p $(@D)
+	@kit=$$(ls $(SIM_KIT_CELLS)/asap7sc7p5t_$*_RVT_*.v $(SIM_KIT_CELLS)/$*.v 2>/dev/null | head -n 1); \
+	  test -n "$$kit" || { echo "no kit model for $* in $(SIM_KIT_CELLS)"; exit 1; }; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$kit > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# ---------------------------------------------------------------- scan shift
+.PHONY: scan-shift-sim scan-shift-sim-tile scan-shift-sim-top four-state-sim
+
+SCAN_DIR         = $(SIM_DIR)/scan
+SCAN_BENCH       = tools/sim/scan_shift_tb.sv
+SCAN_tile_TOP    = hrre_tile
+SCAN_top_TOP     = hrre_top
+SCAN_tile_CHAINS = 2
+SCAN_top_CHAINS  = 28
+SCAN_tile_FILES  = $(SIM_TILE_NETLIST)
+SCAN_top_FILES   = $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) tb/models/fakeregfile_128x64.sv
+
+scan-shift-sim: scan-shift-sim-tile scan-shift-sim-top
+
+# The netlist is traced for each chain's flops and inversions, the chains
+# are shifted from X, and the response must match the trace and the pattern.
+scan-shift-sim-tile scan-shift-sim-top: scan-shift-sim-%: $(SIM_CELLS)
+	@mkdir -p $(SCAN_DIR)/$*
+	@for file in $(SCAN_$*_FILES); do test -f $$file || { echo "scan-shift-sim-$*: $$file is missing"; exit 1; }; done
+	@echo "scan shift $*: $(filter %.v,$(SCAN_$*_FILES))"
+	@$(PYTHON) scripts/scan_chains.py trace --top $(SCAN_$*_TOP) --output $(SCAN_DIR)/$*/trace.json \
+	  $(filter %.v,$(SCAN_$*_FILES)) > $(SCAN_DIR)/$*/trace.log || { cat $(SCAN_DIR)/$*/trace.log; exit 1; }
+	@$(PYTHON) scripts/scan_chains.py patterns --trace $(SCAN_DIR)/$*/trace.json --output $(SCAN_DIR)/$*/patterns.txt
+	@printf '%s\n' $(SIM_CELLS) $(abspath $(SCAN_$*_FILES)) $(abspath $(SCAN_BENCH)) > $(SCAN_DIR)/$*/files.f
+	@rm -f $(SCAN_DIR)/$*/response.txt
+	@start=$$(date +%s.%N); \
+	$(SIM) -f $(SCAN_DIR)/$*/files.f --top scan_shift_tb -nospecify \
+	  +define+SCAN_CHAINS=$(SCAN_$*_CHAINS) +define+SCAN_TOP=$(SCAN_$*_TOP) \
+	  +patterns=$(SCAN_DIR)/$*/patterns.txt +response=$(SCAN_DIR)/$*/response.txt \
+	  > $(SCAN_DIR)/$*/sim.log 2>&1 || { tail -n 20 $(SCAN_DIR)/$*/sim.log; echo "scan-shift-sim-$*: simulation failed"; exit 1; }; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "scan shift $*: simulated in %.1f s\n", end - start }'
+	@$(PYTHON) scripts/scan_chains.py check --trace $(SCAN_DIR)/$*/trace.json \
+	  --patterns $(SCAN_DIR)/$*/patterns.txt --response $(SCAN_DIR)/$*/response.txt \
+	  > $(SCAN_DIR)/$*/check.log; status=$$?; cat $(SCAN_DIR)/$*/check.log; exit $$status
+
+# ---------------------------------------------------------------- four-state start
+# The RTL is checked at the top's ports and at every tile's. The netlist,
+# whose tile instances bear escaped names, is checked at the top's ports.
+.PHONY: four-state-sim-rtl four-state-sim-netlist
+
+FOUR_STATE_DIR   = $(SIM_DIR)/four_state
+FOUR_STATE_BENCH = tools/sim/four_state_tb.sv
+FOUR_STATE_RTL   = $(hrre_top_RTL)
+FOUR_STATE_rtl_FILES     = $(FOUR_STATE_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv
+FOUR_STATE_netlist_FILES = $(SIM_CELLS) $(SIM_TILE_NETLIST) $(SIM_TOP_NETLIST) \
+                           tb/models/fakeregfile_128x64.sv $(PKG_RTL)
+FOUR_STATE_rtl_OPTIONS     =
+FOUR_STATE_netlist_OPTIONS = -nospecify +define+FOUR_STATE_PORTS_ONLY
+
+four-state-sim: four-state-sim-rtl four-state-sim-netlist
+
+four-state-sim-netlist: $(SIM_CELLS)
+
+four-state-sim-rtl four-state-sim-netlist: four-state-sim-%:
+	@mkdir -p $(FOUR_STATE_DIR)/$*
+	@for file in $(FOUR_STATE_$*_FILES) $(FOUR_STATE_BENCH); do test -f $$file || { echo "four-state-sim-$*: $$file is missing"; exit 1; }; done
+	@printf '%s\n' $(abspath $(FOUR_STATE_$*_FILES) $(FOUR_STATE_BENCH)) > $(FOUR_STATE_DIR)/$*/files.f
+	@start=$$(date +%s.%N); \
+	$(SIM) -f $(FOUR_STATE_DIR)/$*/files.f --top four_state_tb $(FOUR_STATE_$*_OPTIONS) \
+	  > $(FOUR_STATE_DIR)/$*/sim.log 2>&1; status=$$?; \
+	grep -iE '^(error|fatal)' $(FOUR_STATE_DIR)/$*/sim.log | head -n 20; grep 'four-state' $(FOUR_STATE_DIR)/$*/sim.log; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "four-state $*: simulated in %.1f s\n", end - start }'; \
+	test $$status -eq 0 && grep -q '^PASS four-state' $(FOUR_STATE_DIR)/$*/sim.log \
+	  || { echo "four-state-sim-$*: failed, see $(FOUR_STATE_DIR)/$*/sim.log"; exit 1; }
