@@ -33,7 +33,7 @@ hrre_top_BLOCK_VIEWS  = $(TILE_VIEWS)
 
 # ---------------------------------------------------------------- targets
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile synth-top \
-        floorplan-top place-top flow-ci clean-tile clean-top FORCE
+        floorplan-top place-top cts-top route-top final-top flow-ci clean-tile clean-top FORCE
 
 synth-tile:     $(BUILD)/hrre_tile/1_synth.v
 floorplan-tile: $(BUILD)/hrre_tile/2_floorplan.odb
@@ -44,11 +44,14 @@ final-tile:     $(BUILD)/hrre_tile/final.gds
 views-tile:     $(TILE_VIEWS)
 synth-top:      $(BUILD)/hrre_top/1_synth.v
 floorplan-top:  $(BUILD)/hrre_top/2_floorplan.odb
-place-top:      $(BUILD)/hrre_top/reports/7_report.rpt $(BUILD)/hrre_top/reports/8_groute.rpt \
+place-top:      $(BUILD)/hrre_top/reports/7_report.rpt $(BUILD)/hrre_top/reports/7_groute.rpt \
                 $(BUILD)/hrre_top/reports/placed.png
+cts-top:        $(BUILD)/hrre_top/7_cts.odb
+route-top:      $(BUILD)/hrre_top/9_droute.odb
+final-top:      $(BUILD)/hrre_top/final.gds
 
 # Each level as far as its flow goes.
-flow-ci: place-tile final-tile views-tile synth-top place-top
+flow-ci: place-tile final-tile views-tile synth-top place-top final-top
 
 clean-tile clean-top: clean-%:
 	rm -rf $(BUILD)/hrre_$*
@@ -134,7 +137,7 @@ $(BUILD)/%/reports/7_report.rpt: $(STAMPS)/7_report.md5
 # and detailed routing and a repair round on extracted parasitics, to fill
 # and its final database, netlist, parasitics and GDS. These stages load
 # the typical corner too, at which clock slew is judged.
-ROUTED_LEVELS = hrre_tile
+ROUTED_LEVELS = hrre_tile hrre_top
 ROUTE_CORNERS = ss ff tt
 ROUTE_KIT     = $(LAYOUT_KIT) flow/summary.tcl
 ROUTE_STAGE   = CORNERS='$(ROUTE_CORNERS)' HOLD_MARGIN=$($*_HOLD_MARGIN)
@@ -157,8 +160,9 @@ $(call routed,stamps/10_eco.md5): $(STAMPS)/10_eco.md5: $(BUILD)/%/9_droute.odb 
 $(call routed,stamps/11_final.md5): $(STAMPS)/11_final.md5: $(BUILD)/%/10_eco.odb FORCE
 	$(call stamp,$(@D)/10_eco.md5 $(ROUTE_KIT) flow/final.tcl,$(VT))
 
+# A level's GDS takes in the GDS of each block it holds.
 $(call routed,stamps/12_gds.md5): $(STAMPS)/12_gds.md5: $(BUILD)/%/final.odb FORCE
-	$(call stamp,$(@D)/11_final.md5 flow/merge_gds.py,$(VT))
+	$(call stamp,$(@D)/11_final.md5 flow/merge_gds.py $($*_BOXES:%=$(BUILD)/%/final.gds),$(VT) $($*_GDS_ALLOW_EMPTY))
 
 $(call routed,7_cts.odb): $(BUILD)/%/7_cts.odb: $(STAMPS)/7_cts.md5
 	$(call stage,7_cts,$(ROUTE_STAGE) TREE_OPTIONS='$(TREE_OPTIONS)' $(PNR) flow/cts.tcl)
@@ -177,7 +181,7 @@ $(call routed,final.odb): $(BUILD)/%/final.odb: $(STAMPS)/11_final.md5
 	@cat $(BUILD)/$*/reports/11_final.rpt
 
 $(call routed,final.gds): $(BUILD)/%/final.gds: $(STAMPS)/12_gds.md5
-	$(call stage,12_gds,$(KLAYOUT) -r flow/merge_gds.py)
+	$(call stage,12_gds,GDS_ALLOW_EMPTY='$($*_GDS_ALLOW_EMPTY)' $(KLAYOUT) -r flow/merge_gds.py)
 
 # ---------------------------------------------------------------- tile views
 # The top reads the tile as an abstract and one timing view a corner, each
@@ -213,17 +217,19 @@ $(TILE_VIEW_DIR)/hrre_tile.lef: $(TILE_VIEW_DIR)/hrre_tile.views.sdc
 $(TILE_VIEW_DIR)/hrre_tile_%.lib: $(TILE_VIEW_DIR)/hrre_tile.views.sdc
 	$(call view,$*)
 
-# The top's floorplan waits for the views it reads.
+# The top's floorplan waits for the views it reads, and its GDS for the
+# tile's.
 $(BUILD)/hrre_top/stamps/2_floorplan.md5: $(TILE_VIEWS)
+$(BUILD)/hrre_top/stamps/12_gds.md5: $(BUILD)/hrre_tile/final.gds
 
-# ---------------------------------------------------------------- top global route
-# A first global route of the placed top gives its congestion and its timing
-# on routed wire estimates.
-$(STAMPS)/8_groute.md5: $(BUILD)/%/6_dplace.odb FORCE
+# ---------------------------------------------------------------- top trial route
+# A trial global route of the placed top gives its congestion and its
+# timing on routed wire estimates before the clock tree.
+$(STAMPS)/7_groute.md5: $(BUILD)/%/6_dplace.odb FORCE
 	$(call stamp,$(@D)/6_dplace.md5 $(LAYOUT_KIT) flow/$*/global_route.tcl,$(VT))
 
-$(BUILD)/%/reports/8_groute.rpt: $(STAMPS)/8_groute.md5
-	$(call stage,8_groute,$(PNR) flow/$*/global_route.tcl)
+$(BUILD)/%/reports/7_groute.rpt: $(STAMPS)/7_groute.md5
+	$(call stage,7_groute,$(PNR) flow/$*/global_route.tcl)
 	@cat $@
 
 # ---------------------------------------------------------------- pictures
@@ -243,7 +249,7 @@ $(BUILD)/%/reports/placed.png: $(STAMPS)/8_picture.md5
 # Checks and continuous integration
 # ============================================================================
 
-include tools/equivalence.mk flow/flat.mk
+include tools/equivalence.mk tools/simulation.mk flow/flat.mk
 
 PYTHON    ?= python3
 SIGNOFF    = signoff
@@ -283,4 +289,4 @@ floorplan-check: flow-ci
 flow-gate: flow-ci
 	$(PYTHON) scripts/flow_gate.py signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/7_report.rpt)
 
-ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing
+ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim
