@@ -146,7 +146,7 @@ KLAYOUT       = klayout -b
 routed = $(ROUTED_LEVELS:%=$(BUILD)/%/$(1))
 
 $(call routed,stamps/7_cts.md5): $(STAMPS)/7_cts.md5: $(BUILD)/%/6_dplace.odb FORCE
-	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl,$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN))
+	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl),$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN))
 
 $(call routed,stamps/8_groute.md5): $(STAMPS)/8_groute.md5: $(BUILD)/%/7_cts.odb FORCE
 	$(call stamp,$(@D)/7_cts.md5 $(ROUTE_KIT) flow/global_route.tcl,$(VT) $($*_HOLD_MARGIN))
@@ -287,6 +287,7 @@ floorplan-check: flow-ci
 
 # Layout results against the open items
 flow-gate: flow-ci
-	$(PYTHON) scripts/flow_gate.py signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/7_report.rpt)
+	$(PYTHON) scripts/flow_gate.py signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/7_report.rpt) \
+	  $(foreach level,$(ROUTED_LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
 
 ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim

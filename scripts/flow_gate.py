@@ -20,6 +20,18 @@ RULES = [
     ("unconnected supply pins",  lambda value: value > 0, "grid"),
 ]
 
+# the same for a routed level's final report
+ROUTED_RULES = [
+    ("setup wns ss (ps)",        lambda value: value < 0, "slack:setup/func/*"),
+    ("hold wns ff (ps)",         lambda value: value < 0, "slack:hold/func/*"),
+    ("shift hold wns ff (ps)",   lambda value: value < 0, "slack:hold/scan_shift/*"),
+    ("check violations",         lambda value: value > 0, "routing"),
+    ("unrouted nets",            lambda value: value > 0, "routing"),
+    ("slew violations",          lambda value: value > 0, "electrical"),
+    ("load violations",          lambda value: value > 0, "electrical"),
+    ("fanout violations",        lambda value: value > 0, "electrical"),
+]
+
 
 def pending_keys(path):
     keys = []
@@ -49,6 +61,15 @@ def read_figures(path):
     return figures
 
 
+def unmatched_constraints(report):
+    """Warnings of the level's stage logs where a constraint names nothing."""
+    logs = sorted(Path(report).parent.parent.glob("logs/*.log"))
+    if not logs:
+        return None
+    pattern = re.compile(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing)")
+    return float(sum(1 for log in logs for line in log.read_text(errors="replace").splitlines() if pattern.search(line)))
+
+
 def main():
     if len(sys.argv) < 3:
         print("usage: flow_gate.py PENDING REPORT...")
@@ -58,7 +79,12 @@ def main():
     for report in sys.argv[2:]:
         level = Path(report).parts[-3]
         figures = read_figures(report)
-        for figure, failing, item in RULES:
+        if "unmatched constraints" not in figures:
+            count = unmatched_constraints(report)
+            if count is not None:
+                figures["unmatched constraints"] = count
+        rules = ROUTED_RULES if Path(report).name.startswith("11_final") else RULES
+        for figure, failing, item in rules:
             if figure not in figures:
                 print(f"FAIL {level}: '{figure}' missing from {report}")
                 failures += 1

@@ -63,3 +63,13 @@ def test_floorplan_fails_missing_file(tmp_path):
                  "--lef", KIT / "asap7sc7p5t_28_L_1x_220121a.lef", "--settings", CASES / "tile_bad_config.mk")
     assert result.returncode == 1
     assert "check could not run" in result.stdout
+
+
+def test_gate_fails_router_violations_and_unrouted_nets(tmp_path):
+    folder = tmp_path / "hrre_demo" / "reports"
+    folder.mkdir(parents=True)
+    (folder / "11_final.rpt").write_text((CASES / "final_violations.rpt").read_text())
+    result = run("flow_gate.py", CASES / "pending_other", folder / "11_final.rpt")
+    assert result.returncode == 1
+    assert "check violations 3, not listed" in result.stdout
+    assert "unrouted nets 2, not listed" in result.stdout
