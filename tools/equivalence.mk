@@ -8,9 +8,9 @@
 # stage, written from that stage's database. They take the database as it
 # stands and never rerun the layout, so its stamp sums the file itself.
 hrre_tile_DATABASE = $(BUILD)/hrre_tile/final.odb
-hrre_top_DATABASE  = $(BUILD)/hrre_top/6_dplace.odb
+hrre_top_DATABASE  = $(BUILD)/hrre_top/final.odb
 hrre_tile_NETLIST  = $(BUILD)/hrre_tile/final.v
-hrre_top_NETLIST   = $(BUILD)/hrre_top/6_dplace.v
+hrre_top_NETLIST   = $(BUILD)/hrre_top/final.v
 
 $(STAMPS)/6_netlist.md5: FORCE
 	$(call stamp,$(BUILD)/$*/6_dplace.odb flow/write_netlist.tcl,)
@@ -50,7 +50,7 @@ eqcheck-tile eqcheck-top: eqcheck-%:
 EQCHECK_DIR = $(BUILD)/%/eqcheck
 
 $(EQCHECK_DIR)/setup.md5: FORCE
-	$(call stamp,$($*_DESIGN) $(call design_files,$*) tools/eqcheck.mk tools/eqcheck/job.yaml tools/eqcheck/drop_ports.py,$(VT) $($*_BOXES))
+	$(call stamp,$($*_DESIGN) $(call design_files,$*) tools/equivalence.mk tools/eqcheck/job.yaml tools/eqcheck/drop_ports.py,$(VT) $($*_BOXES))
 
 $(EQCHECK_DIR)/job.yaml: $(EQCHECK_DIR)/setup.md5
 	@sed -e 's|@TOP@|$*|' \
