@@ -22,6 +22,10 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source flow/summary.tcl
+
+# ---------------------------------------------------------------- level nets
+# A level may rebuild nets of its own ahead of the repairs.
+if {[file exists flow/$level/cts.tcl]} { source flow/$level/cts.tcl }
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair

@@ -16,8 +16,11 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary -net $scan_enable \
   -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
 # ---------------------------------------------------------------- repair
+# Wires are split at 120 um. The top's registered reset crosses the die
+# from the west strip to the east one, and left whole its two long wires
+# cost 600 ps.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length 120
 estimate_parasitics -placement
 repair_timing -setup
 

@@ -27,6 +27,7 @@ foreach row [$block getRows] {
 set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} continue
   set used_area [expr {$used_area + [$master getWidth] * double([$master getHeight])}]
 }
 

@@ -9,21 +9,10 @@ FLAT_CORNERS = ss ff
 FLAT_RUNS    = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode).$(corner)/summary.txt))
 
 # ---------------------------------------------------------------- parasitics
-# Placement leaves no extracted SPEF, so each level's parasitics are
-# estimated from its placed database with the flow's wire values. Like the
-# netlists, they take the database as it stands.
-# The routed tile gives its extracted parasitics instead.
+# Both levels are routed, and each gives the parasitics extracted from its
+# final database.
 hrre_tile_SPEF = $(BUILD)/hrre_tile/final.spef
-hrre_top_SPEF  = $(FLAT)/hrre_top.spef
-
-$(FLAT)/stamps/%.spef.md5: FORCE
-	$(call stamp,$($*_DATABASE) flow/kit.tcl flow/flat_parasitics.tcl $($*_SDC),$(VT))
-
-$(FLAT)/hrre_top.spef: $(FLAT)/%.spef: $(FLAT)/stamps/%.spef.md5
-	@mkdir -p $(FLAT)/logs
-	@echo "$* parasitics"
-	@DATABASE=$($*_DATABASE) SDC=$($*_SDC) SPEF=$@ VT='$(VT)' $(PNR) flow/flat_parasitics.tcl \
-	  > $(FLAT)/logs/$*.spef.log 2>&1 || { tail -n 20 $(FLAT)/logs/$*.spef.log; exit 1; }
+hrre_top_SPEF  = $(BUILD)/hrre_top/final.spef
 
 # ---------------------------------------------------------------- sessions
 # One session for each mode and corner. Its stamp sums the netlists and
@@ -48,10 +37,10 @@ $(FLAT_RUNS): $(FLAT)/%/summary.txt: $(FLAT)/%/inputs.md5
 # ---------------------------------------------------------------- target
 .PHONY: flat-timing
 
-# Both levels have to be placed first, and a missing database fails here.
+# Both levels have to be routed first, and a missing database fails here.
 flat-timing:
 	@for database in $(hrre_tile_DATABASE) $(hrre_top_DATABASE); do \
-	  test -f $$database || { echo "flat-timing: $$database is missing, so that level is not placed yet"; exit 1; }; \
+	  test -f $$database || { echo "flat-timing: $$database is missing, so that level is not routed yet"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory $(FLAT_RUNS)
 	@cat $(FLAT_RUNS)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import os
+import re
 import sys
 
 import pya
@@ -12,11 +13,20 @@ level = os.environ["LEVEL"]
 build = os.environ["BUILD_DIR"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 vts = os.environ.get("VT", "L").split()
+blocks = os.environ.get("BOXES", "").split()
+allow_empty = re.compile(os.environ.get("GDS_ALLOW_EMPTY") or "$^")
 
 # ---------------------------------------------------------------- kit files
 tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
 cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in vts]
+macro_lef = os.path.join(platform, "lef", "fakeregfile_128x64.lef")
+
+# ---------------------------------------------------------------- block files
+# A hardened block brings the abstract and the GDS of its own final stage.
+block_dir = os.path.dirname(os.path.abspath(build))
+block_lefs = [os.path.join(block_dir, name, "views", f"{name}.lef") for name in blocks]
+block_gds = {name: os.path.join(block_dir, name, "final.gds") for name in blocks}
 
 # ---------------------------------------------------------------- reader
 # The platform's technology holds the layer map. Its LEF paths count from the
@@ -25,7 +35,7 @@ cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") fo
 tech = pya.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
-options.lefdef_config.lef_files = [tech_lef] + cell_lefs
+options.lefdef_config.lef_files = [tech_lef] + cell_lefs + [macro_lef] + block_lefs
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -49,9 +59,41 @@ for cell in layout.each_cell():
 for path in cell_gds:
     layout.read(path)
 
+# ---------------------------------------------------------------- block layouts
+# Each block's abstract cell is taken out and its instances are placed again
+# on the block's own layout. The block's kit cells and vias are those
+# already read, so cells of the same name are not read twice. A via of the
+# same name must have the same outline, or the merge stops.
+for name, path in block_gds.items():
+    abstract = layout.cell(name)
+    places = [instance.dcplx_trans for instance in top.each_inst() if instance.cell_index == abstract.cell_index()]
+    layout.delete_cell(abstract.cell_index())
+
+    block = pya.Layout()
+    block.read(path)
+    if abs(block.dbu - layout.dbu) > 1e-9:
+        sys.exit(f"merge_gds: {path} has a database unit of {block.dbu} um, {level} one of {layout.dbu} um")
+    for cell in block.each_cell():
+        known = layout.cell(cell.name)
+        if known and cell.name not in kit_cells and known.dbbox() != cell.dbbox():
+            sys.exit(f"merge_gds: {name} and {level} both hold a different cell {cell.name}")
+
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    layout.read(path, block_options)
+    index = layout.cell(name).cell_index()
+    for place in places:
+        top.insert(pya.DCellInstArray(index, place))
+    print(f"merge_gds: {name} placed {len(places)} times from {path}")
+
 # ---------------------------------------------------------------- checks
+# Macros of the kit that have no layout, such as the register files, stay
+# empty cells and are matched by GDS_ALLOW_EMPTY.
 used = [layout.cell(index) for index in top.called_cells()]
-empty = sorted(cell.name for cell in used if cell.is_empty())
+for cell in used:
+    if allow_empty.fullmatch(cell.name):
+        cell.clear()
+empty = sorted(cell.name for cell in used if cell.is_empty() and not allow_empty.fullmatch(cell.name))
 if empty:
     sys.exit(f"merge_gds: cells without a layout: {', '.join(empty)}")
 missing = sorted(cell.name for cell in used if cell.name not in kit_cells and not cell.name.startswith("VIA"))

@@ -43,12 +43,16 @@ proc timing_figures {} {
 # ---------------------------------------------------------------- clock
 # The mean arrival over all registers is the one the port budgets count
 # from. The port registers are those that an input reaches or that drive an
-# output, each taken midway between its early and late arrival. The latency
-# range spans the earliest early and the latest late register arrival with
-# derates, and the clock pins include those of the clock gates.
+# output, each taken midway between its early and late arrival. Macros and
+# blocks count as no port registers, as in the mean. The latency range spans
+# the earliest early and the latest late register arrival with derates, and
+# the clock pins include those of the clock gates.
 proc port_register_clocks {} {
   set clocks [dict create]
-  foreach pin [all_registers -clock_pins] { dict set clocks [get_full_name $pin] $pin }
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    dict set clocks [get_full_name $pin] $pin
+  }
   set found {}
   foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
     lappend found {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]

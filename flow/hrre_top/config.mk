@@ -16,3 +16,17 @@ hrre_top_PLACE_DENSITY     = 0.60
 # The tiles' chains run port to tile pin in the RTL, so the top stitches
 # only its own four.
 hrre_top_SCAN_CHAINS       = 24 25 26 27
+
+# ---------------------------------------------------------------- clock tree and repair
+# The top's port registers lie up to 445 um apart, in both strips and the
+# centre column, and must clock within 35 ps of the mean arrival.
+hrre_top_CLOCK_SKEW        = 30
+
+# Hold is repaired to the tile's margin. The line-buffer macros' own 50 ps
+# of hold at every corner comes from their Liberty view.
+hrre_top_HOLD_MARGIN       = 10
+
+# ---------------------------------------------------------------- GDS
+# The kit's line-buffer register file has no layout, and sign-off takes a
+# macro without one as a black box.
+hrre_top_GDS_ALLOW_EMPTY   = fakeregfile_128x64

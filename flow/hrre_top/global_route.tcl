@@ -1,6 +1,6 @@
 # ============================================================================
 # global_route.tcl
-# Top global route, congestion, routed-estimate timing, cell density
+# Trial global route of the placed top, congestion, density
 # ============================================================================
 
 set design_input $::env(BUILD_DIR)/6_dplace.odb
@@ -16,16 +16,16 @@ proc um {value} { expr {$value / double($::dbu)} }
 # A route that ends with overflow is kept, so that its congestion report
 # shows where.
 with_output_to_variable route_log {
-  global_route -allow_congestion -congestion_report_file $reports/8_congestion.rpt -verbose
+  global_route -allow_congestion -congestion_report_file $reports/7_groute_congestion.rpt -verbose
 }
 puts $route_log
 estimate_parasitics -global_routing
 
 report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $reports/8_setup_ss.rpt
+  > $reports/7_groute_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $reports/8_hold_ff.rpt
-report_wire_length -summary -global_route > $reports/8_wire_length.rpt
+  > $reports/7_groute_hold_ff.rpt
+report_wire_length -summary -global_route > $reports/7_groute_wire_length.rpt
 
 # ---------------------------------------------------------------- regions
 # The centre column runs between the inner macro stacks, the strips lie
@@ -95,7 +95,7 @@ foreach line [split $route_log \n] {
   }
 }
 
-set summary [open $reports/8_groute.rpt w]
+set summary [open $reports/7_groute.rpt w]
 foreach {label value} [list \
     "setup wns ss (ps)"      [format %.1f [worst_slack -max -corner ss]] \
     "setup tns ss (ps)"      [format %.1f [total_negative_slack -max -corner ss]] \

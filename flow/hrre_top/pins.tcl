@@ -104,6 +104,18 @@ foreach k [lsort -integer [dict keys $units]] {
   }
 }
 
+# The south row's chains cross 175 um of die. Kept to M6 and M7 above the
+# north tiles, each is one straight wire, where repeaters in the channels
+# below M6 took 300 ps of the 320 ps port budget.
+set crossing_nets {}
+foreach k [lsort -integer [dict keys $units]] {
+  if {$k < 6} continue
+  foreach pin [[$block findInst "g_term\[$k\].u_tile"] getITerms] {
+    if {[regexp {^scan_(in|out)\[\d\]$} [[$pin getMTerm] getName]]} { lappend crossing_nets [[$pin getNet] getName] }
+  }
+}
+set_net_routing -layers M6-M7 [get_nets $crossing_nets]
+
 # ---------------------------------------------------------------- top scan, north edge
 # The top's own four chains start and end over the centre column, chain 24
 # furthest west, and scan_en takes the middle of the edge.
