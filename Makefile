@@ -291,3 +291,22 @@ flow-gate: flow-ci
 	  $(foreach level,$(ROUTED_LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
 
 ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+SIGNOFF_OUT = $(BUILD)/signoff
+
+.PHONY: signoff ir-sum
+
+# The tile first, since the top's levels check reads the tile's verdict.
+signoff: flow-ci
+	$(SIGNOFF) run signoff/hrre_tile.toml; tile=$$?; \
+	$(SIGNOFF) run signoff/hrre_top.toml; top=$$?; \
+	$(MAKE) --no-print-directory ir-sum floorplan-check flat-timing scan-shift-sim four-state-sim || exit 1; \
+	test $$tile -eq 0 -a $$top -eq 0
+
+# Static drops of the two levels add per rail.
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/hrre_tile/report.json $(SIGNOFF_OUT)/hrre_top/report.json

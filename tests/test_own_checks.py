@@ -73,3 +73,16 @@ def test_gate_fails_router_violations_and_unrouted_nets(tmp_path):
     assert result.returncode == 1
     assert "check violations 3, not listed" in result.stdout
     assert "unrouted nets 2, not listed" in result.stdout
+
+
+# ---------------------------------------------------------------- IR drop of both levels
+def test_ir_sum_fails_over_three_percent():
+    result = run("ir_sum.py", CASES / "ir_tile.json", CASES / "ir_top_high.json")
+    assert result.returncode == 1
+    assert "FAIL VDD: tile 0.190 % + top 2.900 % = 3.090 %" in result.stdout
+
+
+def test_ir_sum_fails_without_ir_check():
+    result = run("ir_sum.py", CASES / "ir_tile.json", CASES / "ir_missing.json")
+    assert result.returncode == 1
+    assert "the ir check did not run" in result.stdout
