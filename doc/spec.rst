@@ -282,6 +282,35 @@ the middle channel, and reaches each tile's ``clk`` pin and each macro
 column. The macros' clock pins are planned to arrive about 50 ps before the
 tile's line-buffer registers.
 
+9.3 Sizes
+---------
+
+The sizes follow from the tile's abstract and the macro, and the floorplan
+script derives them. The tile is 40.55 x 80.19 um, sized at 67% of its scan
+netlist's area so that it places at 70% once port buffers and the
+``scan_en`` tree are in. The height of the top is two tiles, the middle
+channel and an edge margin on each side, and the width is 2.5 times the
+height. Of that width, six units of tile, seam and macro stack, four
+channels and two strips are fixed, and the rest goes to the centre column.
+
+======================================  ================
+item                                    size
+======================================  ================
+outline                                 444.96 x 177.93 um
+unit: tile, seam and macro stack        49.91 um
+seam between tile and stack             1.0 um, no rows
+channels between units                  8.0 um
+middle channel                          9.96 um
+west and east strips                    16.0 um
+centre column                           81.5 um
+north and south margins                 3.8 um
+======================================  ================
+
+In each tile's own frame the low macro is north of the high macro, and the
+stack's south edge stands 0.96 um above the tile's south edge, so that every
+line-buffer pin of the tile lies on the M4 track of its macro pin. Hard
+blockages cover the tiles, the macros and the seams.
+
 10 Timing budgets
 =================
 
@@ -315,6 +344,22 @@ and 2.25% at the top, because the drops of the two levels add. The top counts
 16 um on a staggered grid of 50 um per rail, each modelled as source points
 on the M9 straps under its pad. Power is read on the sustained workload at
 the typical corner.
+
+The bumps lie on a 25 um lattice centred on the die, VDD on even columns
+and rows and VSS on odd ones, which gives 36 VDD and 27 VSS bumps. Each
+bump column has three 1.6 um M9 straps of its rail, 5.6 um apart, and each
+bump feeds nine source points on them. The grid below is listed next.
+
+=====  ==========  ==========  =========================================
+layer  width (um)  pitch (um)  role
+=====  ==========  ==========  =========================================
+M1-M2  rails       row         cell rails
+M5     0.12        2.976       straps, joins the macros' M4 supply pins
+M6     0.288       10.8        straps, joins the tiles' M5 supply pins
+M7     0.544       12.5        straps
+M8     1.6         12.5        straps
+M9     1.6         bumps       three straps under each bump column
+=====  ==========  ==========  =========================================
 
 12 Verification
 ===============

@@ -78,3 +78,8 @@ load_ff = 10.0
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what   = "unread_input"
+names  = ["cov_eol"]
+reason = "the tile counts pixels from cov_sot, as the top frames tiles by count; the port keeps the stream's flags together"

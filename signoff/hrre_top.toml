@@ -39,3 +39,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[fault]]
 patch = "tests/faults/drop_first_pixel.patch"
 fails = "goals"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_eol"]
+reason = "tiles are framed by counting pixels, and in_eol has no effect (interface datasheet, section 3.3)"
