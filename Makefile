@@ -242,6 +242,11 @@ $(STAMPS)/8_picture.md5: $(BUILD)/%/6_dplace.odb FORCE
 $(BUILD)/%/reports/placed.png: $(STAMPS)/8_picture.md5
 	$(call stage,8_picture,DEF=$(BUILD)/$*/6_dplace.def IMAGE=$@ $(OPENROAD) flow/picture.tcl)
 
+# The small picture of the routed top in runs/ and the README.
+picture-top: $(BUILD)/hrre_top/final.def
+	BUILD_DIR=$(BUILD)/hrre_top BOXES=hrre_tile VT='$(VT)' DEF=$< IMAGE=runs/top_routed.png RESOLUTION=0.6 \
+	  $(OPENROAD) flow/picture.tcl > $(BUILD)/hrre_top/logs/picture_routed.log 2>&1
+
 # Keep every stamp and database that a chain of patterns builds.
 .SECONDARY:
 
@@ -310,3 +315,37 @@ signoff: flow-ci
 # Static drops of the two levels add per rail.
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/hrre_tile/report.json $(SIGNOFF_OUT)/hrre_top/report.json
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff handoff-tile handoff-top
+
+handoff: handoff-tile handoff-top
+
+# GDS, netlist, parasitics, abstract, timing views, constraints and pin
+# order of each level, from its final database.
+handoff-tile: final-tile views-tile
+	mkdir -p $(HANDOFF)/hrre_tile
+	cp $(BUILD)/hrre_tile/final.gds $(BUILD)/hrre_tile/final.v $(BUILD)/hrre_tile/final.spef $(TILE_VIEWS) \
+	  constraints/hrre_tile.*.sdc $(HANDOFF)/hrre_tile/
+	$(PYTHON) scripts/pin_order.py $(BUILD)/hrre_tile/final.def $(HANDOFF)/hrre_tile/pin_order.csv
+
+TOP_VIEW_DIR = $(BUILD)/hrre_top/views
+
+handoff-top: final-top
+	mkdir -p $(HANDOFF)/hrre_top $(TOP_VIEW_DIR)/logs
+	grep -v '^set_driving_cell' $(hrre_top_SDC) > $(TOP_VIEW_DIR)/hrre_top.views.sdc
+	for view in lef $(VIEW_CORNERS); do \
+	  LEVEL=hrre_top BUILD_DIR=$(BUILD)/hrre_top THREADS=$(THREADS) VT='$(VT)' BOXES='$(hrre_top_BOXES)' \
+	    SDC=$(TOP_VIEW_DIR)/hrre_top.views.sdc VIEW=$$view VIEW_SOURCE=final \
+	    ROUTING_LAYERS=$(hrre_top_MIN_ROUTING_LAYER)-$(hrre_top_MAX_ROUTING_LAYER) \
+	    $(PNR) flow/views.tcl > $(TOP_VIEW_DIR)/logs/$$view.log 2>&1 || { tail -n 20 $(TOP_VIEW_DIR)/logs/$$view.log; exit 1; }; \
+	done
+	cp $(BUILD)/hrre_top/final.gds $(BUILD)/hrre_top/final.v $(BUILD)/hrre_top/final.spef \
+	  $(TOP_VIEW_DIR)/hrre_top.lef $(VIEW_CORNERS:%=$(TOP_VIEW_DIR)/hrre_top_%.lib) \
+	  constraints/hrre_top.*.sdc $(HANDOFF)/hrre_top/
+	$(PYTHON) scripts/pin_order.py $(BUILD)/hrre_top/final.def $(HANDOFF)/hrre_top/pin_order.csv
