@@ -38,7 +38,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[fault]]
 patch = "tests/faults/drop_first_pixel.patch"
-fails = "goals"
+fails = "bench"
 
 [[allow]]
 what   = "unread_input"

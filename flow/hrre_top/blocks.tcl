@@ -184,9 +184,12 @@ foreach k [dict keys $rams] {
       }
     }
     dict for {name pins} $loads {
-      set tie_name "[$ram getName]_[string tolower [string range $name 0 4]]"
+      # Plain net names, since a hierarchical one with brackets is read back
+      # wrongly inside a bus concatenation of the netlist.
+      set constant [string tolower [string range $name 0 4]]
+      set tie_name "[$ram getName]_$constant"
       set tie      [odb::dbInst_create $block [$db findMaster $name] $tie_name]
-      set tie_net  [odb::dbNet_create $block $tie_name]
+      set tie_net  [odb::dbNet_create $block "line_ram_${k}_${part}_$constant"]
       foreach output [$tie getITerms] {
         if {[$output isOutputSignal]} { $output connect $tie_net }
       }
