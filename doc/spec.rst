@@ -357,9 +357,17 @@ M1-M2  rails       row         cell rails
 M5     0.12        2.976       straps, joins the macros' M4 supply pins
 M6     0.288       10.8        straps, joins the tiles' M5 supply pins
 M7     0.544       12.5        straps
-M8     1.6         12.5        straps
+M8     2.0         6.25        straps
 M9     1.6         bumps       three straps under each bump column
 =====  ==========  ==========  =========================================
+
+Each macro draws 3 mW through its M4 supply pins, about ten times the power
+density of the cells around it, so every macro column carries a grid of its
+own: M5 straps of 0.504 um at 1.92 um, M6 straps of 0.544 um at 2.4 um and
+M7 straps of 0.544 um at 4.0 um, which the top's M8 straps cross. With the
+M8 straps at 12.5 um and no macro grid, the top's drop was 4.26% on VDD and
+4.71% on VSS at the macros; with both it is 2.19% and 1.43% (runs 009 and
+010).
 
 12 Verification
 ===============

@@ -48,7 +48,7 @@ add_pdn_stripe  -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followp
 add_pdn_stripe  -grid top -layer M5 -width 0.120 -pitch 2.976 -offset 1.5 -spacing 0.072
 add_pdn_stripe  -grid top -layer M6 -width 0.288 -pitch 10.8  -offset 2.0
 add_pdn_stripe  -grid top -layer M7 -width 0.544 -pitch 12.5  -offset 3.0
-add_pdn_stripe  -grid top -layer M8 -width $strap_width -pitch 12.5 -offset 2.0
+add_pdn_stripe  -grid top -layer M8 -width 2.0 -pitch 6.25 -offset 2.0
 foreach rail $rails first [list $bump_x0 [expr {$bump_x0 + $bump_lane}]] {
   foreach offset $strap_offset {
     add_pdn_stripe -grid top -layer M9 -width $strap_width -pitch [expr {2 * $bump_lane}] -nets $rail \
@@ -74,8 +74,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells hrre_tile -name tile -voltage_domains CORE -halo $seam
 add_pdn_connect -grid tile -layers {M5 M6}
 
+# Each macro draws 3 mW through its M4 pins, about ten times the density of
+# the cells around it, so the macro column carries a denser grid of its own
+# from M5 up to M7, which the top's M8 straps cross.
 define_pdn_grid -macro -cells fakeregfile_128x64 -name ram -voltage_domains CORE -halo 0
+add_pdn_stripe  -grid ram -layer M5 -width 0.504 -pitch 1.920 -offset 0.3 -spacing 0.456
+add_pdn_stripe  -grid ram -layer M6 -width 0.544 -pitch 2.400 -offset 0.3 -spacing 0.656
+add_pdn_stripe  -grid ram -layer M7 -width 0.544 -pitch 4.000 -offset 0.6 -spacing 1.456
 add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
+add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid ram -layers {M7 M8}
 
 # ---------------------------------------------------------------- source points
 # The sign-off power check feeds each rail at these points, on the M9
