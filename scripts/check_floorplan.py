@@ -155,7 +155,7 @@ def pin_index(design):
     return index
 
 
-def next_links(design, index, net, stop_ports, through_blocks, depth=12):
+def next_links(design, index, net, stop_ports, through_blocks, depth=64):
     """Chain pins reached from a net through buffers and inverters: flop SI pins, scan outputs, block scan inputs."""
     found, frontier, seen = [], [net], {net}
     for _ in range(depth):
