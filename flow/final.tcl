@@ -37,6 +37,15 @@ set channel [open $reports/11_final_check.rpt]
 set check_violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 
+# ---------------------------------------------------------------- unrouted nets
+# A signal or clock net with two pins or more and no wire is open.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
 # ---------------------------------------------------------------- final views
 # Extraction drops the router's patches from the database, so the layout is
 # written before it.
@@ -58,5 +67,6 @@ report_clock_skew -digits 1 > $reports/11_final_skew.rpt
 report_wire_length -summary -detailed_route > $reports/11_wire_length.rpt
 write_summary 11_final [concat \
   [list "rows filled (%)"  [format %.1f [expr {100.0 * $used_area / $row_area}]] \
-        "check violations" $check_violations] \
+        "check violations" $check_violations \
+        "unrouted nets"    $unrouted] \
   [timing_figures] [clock_figures] [cell_figures]]
