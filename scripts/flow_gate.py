@@ -76,6 +76,9 @@ def main():
         return 2
     keys = pending_keys(sys.argv[1])
     failures = 0
+    # A routed level's slack is judged on its final report, since the clock
+    # tree and the repairs after placement move it.
+    routed = {Path(report).parts[-3] for report in sys.argv[2:] if Path(report).name.startswith("11_final")}
     for report in sys.argv[2:]:
         level = Path(report).parts[-3]
         figures = read_figures(report)
@@ -85,6 +88,8 @@ def main():
                 figures["unmatched constraints"] = count
         rules = ROUTED_RULES if Path(report).name.startswith("11_final") else RULES
         for figure, failing, item in rules:
+            if rules is RULES and level in routed and item.startswith("slack"):
+                continue
             if figure not in figures:
                 print(f"FAIL {level}: '{figure}' missing from {report}")
                 failures += 1
