@@ -1,0 +1,37 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of the renderer's runs
+.. ===========================================================================
+
+=======================
+Hornero-RRE: run table
+=======================
+
+Every run that decided something is listed below, with its record. Timing is
+at SS for setup and at FF for hold, 709 ps, with 5% OCV and 21 ps of setup
+uncertainty. Before a level's clock tree the clocks are ideal and the
+parasitics are estimated from placement.
+
+=====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
+run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    cell area   record
+=====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
+001    21ca1a6  tile   synthesis         met       0         --         --        --     1,936 um2   001_first_synthesis.rst
+001    21ca1a6  top    synthesis         met       0         --         --        --     3,248 um2   001_first_synthesis.rst
+002    --       tile   placement         +13.5     0         +1.2       --        --     2,198 um2   002_tile_placement.rst
+003    f565cac  tile   placement         +14.6     0         +1.7       --        --     2,203 um2   002_tile_placement.rst
+004    e191494  top    global route      +3.9      0         -10.5      0         --     50,220 um2  004_top_placement.rst
+005    018c7d9  both   mutants           --        --        --         --        --     --          005_mutants.rst
+006    0cb0422  top    placement         -429.0    -8,424.6  +4.2       --        --     50,220 um2  006_top_routed_views.rst
+007    0cb0422  tile   GDS               +22.1     0         +11.8      0         0      2,396 um2   007_tile_routed.rst
+008    f01ec8c  top    GDS               +0.6      0         +11.4      6         0      51,143 um2  008_top_routed.rst
+009    3cc2d61  tile   sign-off PASS     +25.6     0         +11.4      --        0      2,374 um2   009_signoff.rst
+009    938c4a9  top    sign-off, IR      +4.3      0         +10.6      --        0      5,083 um2   009_signoff.rst
+010    8548192  top    sign-off          +12.4     0         +11.3      --        0      --          009_signoff.rst
+=====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
+
+The cell area of the top in runs 004 to 008 includes the twelve tiles and
+24 macros that it places as blocks; sign-off's figure in run 009 counts the
+top's own cells. Runs 009 and 010 give sign-off's slack, from its own
+extraction. The overflow of run 008 is that of global routing, which
+detailed routing cleared. Run 002 was not committed: its outline setting was
+changed before the commit of run 003.
