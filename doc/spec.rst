@@ -178,7 +178,10 @@ interface datasheet, section 7.
 -------------------------
 
 Every register is a scan flip-flop. Each tile has two chains and the top
-four of its own. ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` connect the
+four of its own. No chain passes between clock trees: a tile's chains hold
+only that tile's flops and run from its scan pins straight to the top's
+ports, and the top's chains hold only the top's flops, so no lockup latch is
+needed. ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` connect the
 chains of tile k, and bits 24 to 27 the top's chains. Chains are balanced
 within 10% and stitched by location after global placement. In ``func``,
 ``scan_en`` is held low by case analysis.

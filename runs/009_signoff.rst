@@ -49,3 +49,15 @@ VSS                4.71     2.84     1.43
 
 The top's total power on the workload is 347 mW, with 72 mW in the macros
 and 6.2 mW in each tile, above the plan's estimate of 220 mW.
+
+The whole run of the top on that build gave SIGNOFF PASS with 30 checks
+passed, setup +19.0 ps and hold +11.2 ps:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed   (VDD 2.19 %, VSS 1.43 %, at most 2.25)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  faults       1 of 1 items passed
+   SIGNOFF PASS hrre_top: 30 passed; not applicable: frozen, antenna, rebuilt, record

@@ -26,7 +26,7 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 008    f01ec8c  top    GDS               +0.6      0         +11.4      6         0      51,143 um2  008_top_routed.rst
 009    3cc2d61  tile   sign-off PASS     +25.6     0         +11.4      --        0      2,374 um2   009_signoff.rst
 009    938c4a9  top    sign-off, IR      +4.3      0         +10.6      --        0      5,083 um2   009_signoff.rst
-010    8548192  top    sign-off          +12.4     0         +11.3      --        0      --          009_signoff.rst
+010    8548192  top    sign-off PASS     +19.0     0         +11.2      --        0      5,161 um2   009_signoff.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 The cell area of the top in runs 004 to 008 includes the twelve tiles and

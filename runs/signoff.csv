@@ -15,15 +15,15 @@ hrre_tile,timed_endpoints,8542
 hrre_tile,wire_length_um,61069.6
 hrre_top,bench_latency_max_cycles,23
 hrre_top,bench_pixels_per_cycle,1
-hrre_top,cell_area_um2,5083.13
+hrre_top,cell_area_um2,5161.35
 hrre_top,core_area_um2,78500.2
 hrre_top,die_area_um2,79171.7
 hrre_top,excepted_endpoints,0
 hrre_top,exceptions,2
-hrre_top,hold_slack_ns,0.01062
+hrre_top,hold_slack_ns,0.011154
 hrre_top,period_ns,0.709
-hrre_top,power_mw,346.703
-hrre_top,setup_slack_ns,0.004322
+hrre_top,power_mw,347.257
+hrre_top,setup_slack_ns,0.01903
 hrre_top,synth_cells,24344
 hrre_top,timed_endpoints,18068
-hrre_top,wire_length_um,289646
+hrre_top,wire_length_um,358396

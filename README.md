@@ -13,9 +13,13 @@ reduction network.
 
 ![Routed top level](runs/top_routed.png)
 
-The tile is signed off (SIGNOFF PASS). The top's whole sign-off run is
-recorded in runs/ with its verdict, and `signoff/pending` lists every item
-that is still open. RTL freeze has not been declared.
+Both levels gave SIGNOFF PASS in whole sign-off runs of the same build
+(run 009 for the tile, run 010 for the top), and the project's own checks
+pass. `make signoff` has not yet been run from a clean checkout, and
+`signoff/pending` lists that and every other open item, among them the macro
+clock offset, which is short of the plan. RTL freeze is declared at commit
+3ee8a74: a later RTL change needs a reason from a report, a review finding
+or a failing test, stated in its commit.
 
 ## Targets and results
 
@@ -26,9 +30,9 @@ parasitics with 5% OCV and the specified uncertainty.
 | target | specification | measured | status | commit, run |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | closed | 3cc2d61, run 009 |
-| top sign-off | SIGNOFF PASS | see run 010 | see run 010 | 8548192, run 010 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closed | 8548192, run 010 |
 | core clock, tile, SS 0.63 V 100 C | 709 ps | setup +25.6 ps, hold +11.4 ps | met | 3cc2d61, run 009 |
-| core clock, top | 709 ps | flow +12.4 ps setup, +11.3 ps hold | met in the flow | 8548192, run 010 |
+| core clock, top | 709 ps | setup +19.0 ps, hold +11.2 ps | met | 8548192, run 010 |
 | flat timing across both levels | 709 ps, both modes, SS and FF | func +0.6 ps at SS, hold +11.4 ps at FF | met | f01ec8c, run 008 |
 | throughput, workload run | 1.0 pixel per cycle | 1.0000 | met | 018c7d9, bench |
 | latency | at most 28 cycles | 23 in every run | met | 018c7d9, bench |
