@@ -86,3 +86,39 @@ def test_ir_sum_fails_without_ir_check():
     result = run("ir_sum.py", CASES / "ir_tile.json", CASES / "ir_missing.json")
     assert result.returncode == 1
     assert "the ir check did not run" in result.stdout
+
+
+def top_def(channel):
+    """A top of twelve tiles with their stacks, with the given channel after unit 0."""
+    orient = {0: "N", 1: "N", 2: "N", 3: "FN", 4: "FN", 5: "FN", 6: "FS", 7: "FS", 8: "FS", 9: "S", 10: "S", 11: "S"}
+    lines, x = [], 10.0
+    starts = []
+    for column in range(6):
+        starts.append(x)
+        x += 49.36 + (channel if column == 0 else (80.0 if column == 2 else 8.0))
+    width = x + 2.0
+    for k in range(12):
+        column, south = k % 6, k >= 6
+        y = 4.0 if south else 94.0
+        tile_x = starts[column] if column < 3 else starts[column] + 9.36
+        stack_x = starts[column] + 41.0 if column < 3 else starts[column]
+        lines.append(f"- g_term[{k}].u_tile hrre_tile + PLACED ( {int(tile_x * 1000)} {int(y * 1000)} ) {orient[k]} ;")
+        for part, offset in (("lo", 40.0), ("hi", 6.0)):
+            offset = 80.0 - offset - 33.6 if south else offset
+            lines.append(f"- g_term[{k}].u_line_ram_{part}.u_regfile fakeregfile_128x64 + PLACED "
+                         f"( {int(stack_x * 1000)} {int((y + offset) * 1000)} ) {orient[k]} ;")
+    return "\n".join([
+        "VERSION 5.8 ;", "DESIGN hrre_top ;", "UNITS DISTANCE MICRONS 1000 ;",
+        f"DIEAREA ( 0 0 ) ( {int(width * 1000)} 250000 ) ;",
+        f"COMPONENTS {len(lines)} ;", *lines, "END COMPONENTS",
+        "PINS 0 ;", "END PINS", "NETS 0 ;", "END NETS", "END DESIGN", ""])
+
+
+def test_floorplan_fails_wide_channel_and_aspect(tmp_path):
+    (tmp_path / "top.def").write_text(top_def(20.0))
+    (tmp_path / "config.mk").write_text("hrre_top_MAX_ROUTING_LAYER = M7\n")
+    result = run("check_floorplan.py", "top", tmp_path / "top.def", "--lef", CASES / "blocks.lef",
+                 "--settings", tmp_path / "config.mk")
+    assert result.returncode == 1
+    assert "FAIL aspect ratio" in result.stdout, result.stdout
+    assert "FAIL channels between units [20.0" in result.stdout, result.stdout
