@@ -61,3 +61,8 @@ passed, setup +19.0 ps and hold +11.2 ps:
    PASS  levels       1 of 1 items passed
    PASS  faults       1 of 1 items passed
    SIGNOFF PASS hrre_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+``make signoff`` was then run from a clean checkout (commit b9517bb,
+build outside the checkout). It rebuilt both levels to GDS, gave SIGNOFF
+PASS at the tile with 26 checks and at the top with 30, and the IR sum, the
+floorplan check, flat timing and both simulations passed (exit 0).

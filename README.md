@@ -13,11 +13,11 @@ reduction network.
 
 ![Routed top level](runs/top_routed.png)
 
-Both levels gave SIGNOFF PASS in whole sign-off runs of the same build
-(run 009 for the tile, run 010 for the top), and the project's own checks
-pass. `make signoff` has not yet been run from a clean checkout, and
-`signoff/pending` lists that and every other open item, among them the macro
-clock offset, which is short of the plan. RTL freeze is declared at commit
+Both levels are signed off: `make signoff` from a clean checkout of commit
+b9517bb rebuilt both levels to GDS, gave SIGNOFF PASS at the tile
+(26 checks) and at the top (30 checks), and passed the project's own checks.
+`signoff/pending` lists what is still open, among them the macro clock
+offset, which is short of the plan. RTL freeze is declared at commit
 3ee8a74: a later RTL change needs a reason from a report, a review finding
 or a failing test, stated in its commit.
 
