@@ -25,3 +25,8 @@ name = "scan_clk"
 modes = ["scan_shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at 70% utilization of the placed cells, 1:2
+[[goal]]
+figure = "die_area_um2"
+max = 3300

@@ -50,6 +50,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Outline of twelve tiles and their macros, 2.5:1, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 81000
+
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.0
