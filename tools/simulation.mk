@@ -21,13 +21,21 @@ SIM_TOP_NETLIST  = $(call last_netlist,hrre_top)
 # checks stay off, and the flops and latches start at X.
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELL_DIR  = $(SIM_DIR)/cells
-SIM_CELLS     = $(addprefix $(SIM_CELL_DIR)/,AO OA INVBUF SEQ SIMPLE empty)
+SIM_CELLS     = $(addprefix $(SIM_CELL_DIR)/,AO OA INVBUF SEQ SIMPLE empty INVBUF_R)
 
 $(SIM_CELL_DIR)/%: FORCE
 	@mkdir -p $(@D)
 	@kit=$$(ls $(SIM_KIT_CELLS)/asap7sc7p5t_$*_RVT_*.v $(SIM_KIT_CELLS)/$*.v 2>/dev/null | head -n 1); \
 	  test -n "$$kit" || { echo "no kit model for $* in $(SIM_KIT_CELLS)"; exit 1; }; \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$kit > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# The buffers of the macros' clock branch are RVT cells and keep their names.
+$(SIM_CELL_DIR)/INVBUF_R: FORCE
+	@mkdir -p $(@D)
+	@kit=$$(ls $(SIM_KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_*.v 2>/dev/null | head -n 1); \
+	  test -n "$$kit" || { echo "no kit model for INVBUF in $(SIM_KIT_CELLS)"; exit 1; }; \
+	  cp $$kit $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # ---------------------------------------------------------------- scan shift
