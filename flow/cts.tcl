@@ -6,6 +6,15 @@
 set design_input $::env(BUILD_DIR)/6_dplace.odb
 source flow/open.tcl
 
+# ---------------------------------------------------------------- macro clock pins
+# A level with macros on a clock branch of their own frees their clock pins
+# ahead of the tree.
+set macro_clock [file exists flow/$level/macro_clock.tcl]
+if {$macro_clock} {
+  set macro_clock_step free
+  source flow/$level/macro_clock.tcl
+}
+
 # ---------------------------------------------------------------- tree
 # Clock wires are priced on M5, which has a third of the resistance of the
 # platform's clock estimate. The tree builder balances the gated branches
@@ -14,6 +23,11 @@ source flow/open.tcl
 set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_$primary
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$::env(TREE_OPTIONS)
+
+if {$macro_clock} {
+  set macro_clock_step build
+  source flow/$level/macro_clock.tcl
+}
 
 # ---------------------------------------------------------------- port budgets
 # The constraints are read again over the tree, so that the port budgets

@@ -14,8 +14,13 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- fill
 # Plain fillers close every gap in the rows. Decap cells are left out, since
-# behind the router their metal can break the spacing to its wires.
-filler_placement [list FILLER_ASAP7_75t_$primary FILLERxp5_ASAP7_75t_$primary]
+# behind the router their metal can break the spacing to its wires. The RVT
+# buffers of the macros' clock branch take fillers of their own flavour.
+set fillers {}
+foreach vt [lsort -unique [list $primary $branch_vt]] {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement
 

@@ -175,6 +175,51 @@ dict set crossings "lb_* to macros"    [crossing tile_to_macros \
 dict set crossings "macros to lb_rd"   [crossing macros_to_tile \
   -through [tile_pins lb_rd_data*]]
 
+# ---------------------------------------------------------------- macro clock
+# Each macro's clock must arrive 35 to 65 ps before the mean clock of its
+# tile's line-buffer registers, those that launch lb_* and those that take
+# lb_rd_data. The offset is read at nominal delays, so the derates are set
+# aside for it, after every other report of the session.
+set offset_range {35.0 65.0}
+if {$clock_tree_built} {
+  foreach derate {-early -late} {
+    set_timing_derate $derate 1.0 -cell_delay
+    set_timing_derate $derate 1.0 -net_delay
+    set_timing_derate $derate 1.0 -cell_delay [get_lib_cells */fakeregfile_128x64]
+  }
+  set offset_file [open $reports/macro_clock.rpt w]
+  puts $offset_file [format "%-36s %9s %9s %9s %9s" macro "clock" "tile mean" "offset" "tile range"]
+  set offsets {}
+  foreach tile $tile_names {
+    set arrivals {}
+    foreach cell [get_cells -quiet "$tile/u_line_ctrl.lb_* $tile/u_line_ctrl.read_word*"] {
+      foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {![llength $arrivals]} { error "flat timing: $tile has no line-buffer registers" }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set spread [format "%.1f..%.1f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    regsub {\.u_tile$} $tile {} unit
+    foreach part {lo hi} {
+      foreach clock_pin {wclk rclk} {
+        set pin [get_pins -quiet "$unit.u_line_ram_$part.u_regfile/$clock_pin"]
+        if {![llength $pin]} { error "flat timing: $unit.u_line_ram_$part has no $clock_pin" }
+        set arrival [get_property $pin arrival_max_rise]
+        set offset  [expr {$mean - $arrival}]
+        lappend offsets $offset
+        puts $offset_file [format "%-36s %9.1f %9.1f %9.1f %9s" [get_full_name $pin] $arrival $mean $offset $spread]
+      }
+    }
+  }
+  close $offset_file
+  written $reports/macro_clock.rpt
+  set offset_low  [tcl::mathfunc::min {*}$offsets]
+  set offset_high [tcl::mathfunc::max {*}$offsets]
+  lassign $offset_range offset_min offset_max
+  set offset_met [expr {$offset_low >= $offset_min && $offset_high <= $offset_max}]
+}
+
 # ---------------------------------------------------------------- summary
 set summary [open $reports/summary.txt w]
 puts $summary "flat timing $mode $corner"
@@ -196,5 +241,12 @@ dict for {label figures} $crossings {
   lassign $figures setup hold launch capture arrival
   puts $summary [format "  %-20s %8.1f %8.1f  %-13s %s -> %s" $label $setup $hold $arrival $launch $capture]
 }
+if {$clock_tree_built} {
+  puts $summary [format "  %-20s %.1f to %.1f over %d macro clock pins, target %.0f to %.0f, %s" "macro clock (ps)" \
+    $offset_low $offset_high [llength $offsets] $offset_min $offset_max [expr {$offset_met ? "met" : "missed"}]]
+}
 close $summary
 written $reports/summary.txt
+if {$clock_tree_built && !$offset_met} {
+  error "flat timing: macro clock offsets of $offset_low to $offset_high ps lie outside $offset_min to $offset_max ps"
+}

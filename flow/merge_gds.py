@@ -12,9 +12,17 @@ import pya
 level = os.environ["LEVEL"]
 build = os.environ["BUILD_DIR"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-vts = os.environ.get("VT", "L").split()
+# The flavours of the flow, and RVT for the buffers of the macros' clock branch
+vts = list(dict.fromkeys(os.environ.get("VT", "L").split() + ["R"]))
 blocks = os.environ.get("BOXES", "").split()
 allow_empty = re.compile(os.environ.get("GDS_ALLOW_EMPTY") or "$^")
+
+# KLayout's batch mode exits with 0 from sys.exit, whatever its argument, so
+# a failure ends the process by hand.
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    os._exit(1)
+
 
 # ---------------------------------------------------------------- kit files
 tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
@@ -72,11 +80,11 @@ for name, path in block_gds.items():
     block = pya.Layout()
     block.read(path)
     if abs(block.dbu - layout.dbu) > 1e-9:
-        sys.exit(f"merge_gds: {path} has a database unit of {block.dbu} um, {level} one of {layout.dbu} um")
+        fail(f"merge_gds: {path} has a database unit of {block.dbu} um, {level} one of {layout.dbu} um")
     for cell in block.each_cell():
         known = layout.cell(cell.name)
         if known and cell.name not in kit_cells and known.dbbox() != cell.dbbox():
-            sys.exit(f"merge_gds: {name} and {level} both hold a different cell {cell.name}")
+            fail(f"merge_gds: {name} and {level} both hold a different cell {cell.name}")
 
     block_options = pya.LoadLayoutOptions()
     block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
@@ -95,7 +103,7 @@ for cell in used:
         cell.clear()
 empty = sorted(cell.name for cell in used if cell.is_empty() and not allow_empty.fullmatch(cell.name))
 if empty:
-    sys.exit(f"merge_gds: cells without a layout: {', '.join(empty)}")
+    fail(f"merge_gds: cells without a layout: {', '.join(empty)}")
 missing = sorted(cell.name for cell in used if cell.name not in kit_cells and not cell.name.startswith("VIA"))
 
 # ---------------------------------------------------------------- stream
