@@ -212,6 +212,32 @@ if {$clock_tree_built} {
       }
     }
   }
+  # Hold buffers that the top put between a tile pin and its macro pins,
+  # found by walking the buffers of each line-buffer net at the top
+  set lb_nets 0
+  set held_nets 0
+  foreach pin [tile_pins lb_*] {
+    incr lb_nets
+    set nets [list [get_nets -of_objects $pin]]
+    set held 0
+    while {[llength $nets] && !$held} {
+      set next {}
+      foreach net $nets {
+        foreach other [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          set cell [get_cells -of_objects $other]
+          if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
+          if {[string match hold* [get_full_name $cell]]} { set held 1 }
+          lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+        foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          if {[string match hold* [get_full_name [get_cells -of_objects $other]]]} { set held 1 }
+        }
+      }
+      set nets $next
+    }
+    incr held_nets $held
+  }
+  puts $offset_file [format "line-buffer nets with a hold buffer at the top: %d of %d" $held_nets $lb_nets]
   close $offset_file
   written $reports/macro_clock.rpt
   set offset_low  [tcl::mathfunc::min {*}$offsets]
@@ -244,6 +270,7 @@ dict for {label figures} $crossings {
 if {$clock_tree_built} {
   puts $summary [format "  %-20s %.1f to %.1f over %d macro clock pins, target %.0f to %.0f, %s" "macro clock (ps)" \
     $offset_low $offset_high [llength $offsets] $offset_min $offset_max [expr {$offset_met ? "met" : "missed"}]]
+  puts $summary [format "  %-20s %d of %d line-buffer nets" "hold buffers" $held_nets $lb_nets]
 }
 close $summary
 written $reports/summary.txt

@@ -103,7 +103,9 @@ for {set k 0} {$k < 12} {incr k} {
   }
 }
 
-# The repairs and the router must keep the branch as built.
+# The new buffers join the supply nets, and the repairs and the router must
+# keep the branch as built.
+global_connect
 set_dont_touch [get_cells $branch_insts]
 set_dont_touch [get_nets $branch_nets]
 puts "macro clock: [llength $branch_insts] branch buffers on [llength $branch_nets] nets"
