@@ -146,7 +146,7 @@ KLAYOUT       = klayout -b
 routed = $(ROUTED_LEVELS:%=$(BUILD)/%/$(1))
 
 $(call routed,stamps/7_cts.md5): $(STAMPS)/7_cts.md5: $(BUILD)/%/6_dplace.odb FORCE
-	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl),$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN))
+	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl flow/$*/macro_clock.tcl),$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN))
 
 $(call routed,stamps/8_groute.md5): $(STAMPS)/8_groute.md5: $(BUILD)/%/7_cts.odb FORCE
 	$(call stamp,$(@D)/7_cts.md5 $(ROUTE_KIT) flow/global_route.tcl,$(VT) $($*_HOLD_MARGIN))
@@ -187,8 +187,11 @@ $(call routed,final.gds): $(BUILD)/%/final.gds: $(STAMPS)/12_gds.md5
 # The top reads the tile as an abstract and one timing view a corner, each
 # written in a session of its own from the tile's final database. The
 # views take the tile's constraints less the driving cells, whose delay
-# would otherwise enter every arc. With the extracted parasitics of the
-# routed tile, the arcs count through its clock tree.
+# would otherwise enter every arc, and less the scan_en case analysis, so
+# that each view holds the arcs of both modes. With the extracted
+# parasitics of the routed tile, the arcs count through its clock tree.
+# Their delay arcs are nominal and take the top's derate like any cell,
+# while their setup and hold arcs carry the tile's own derate.
 
 # Runs one view session of the tile into its log.
 define view
@@ -209,7 +212,7 @@ $(TILE_VIEW_DIR)/stamps/views.md5: $(BUILD)/hrre_tile/$(hrre_tile_VIEW_SOURCE).o
 	  flow/views.tcl flow/hrre_tile/config.mk $(hrre_tile_SDC),$(VT) $(hrre_tile_VIEW_SOURCE))
 
 $(TILE_VIEW_DIR)/hrre_tile.views.sdc: $(TILE_VIEW_DIR)/stamps/views.md5
-	grep -v '^set_driving_cell' $(hrre_tile_SDC) > $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $(hrre_tile_SDC) > $@
 
 $(TILE_VIEW_DIR)/hrre_tile.lef: $(TILE_VIEW_DIR)/hrre_tile.views.sdc
 	$(call view,lef)
@@ -320,32 +323,4 @@ ir-sum:
 # Hand-off views
 # ============================================================================
 
-HANDOFF = $(BUILD)/handoff
-
-.PHONY: handoff handoff-tile handoff-top
-
-handoff: handoff-tile handoff-top
-
-# GDS, netlist, parasitics, abstract, timing views, constraints and pin
-# order of each level, from its final database.
-handoff-tile: final-tile views-tile
-	mkdir -p $(HANDOFF)/hrre_tile
-	cp $(BUILD)/hrre_tile/final.gds $(BUILD)/hrre_tile/final.v $(BUILD)/hrre_tile/final.spef $(TILE_VIEWS) \
-	  constraints/hrre_tile.*.sdc $(HANDOFF)/hrre_tile/
-	$(PYTHON) scripts/pin_order.py $(BUILD)/hrre_tile/final.def $(HANDOFF)/hrre_tile/pin_order.csv
-
-TOP_VIEW_DIR = $(BUILD)/hrre_top/views
-
-handoff-top: final-top
-	mkdir -p $(HANDOFF)/hrre_top $(TOP_VIEW_DIR)/logs
-	grep -v '^set_driving_cell' $(hrre_top_SDC) > $(TOP_VIEW_DIR)/hrre_top.views.sdc
-	for view in lef $(VIEW_CORNERS); do \
-	  LEVEL=hrre_top BUILD_DIR=$(BUILD)/hrre_top THREADS=$(THREADS) VT='$(VT)' BOXES='$(hrre_top_BOXES)' \
-	    SDC=$(TOP_VIEW_DIR)/hrre_top.views.sdc VIEW=$$view VIEW_SOURCE=final \
-	    ROUTING_LAYERS=$(hrre_top_MIN_ROUTING_LAYER)-$(hrre_top_MAX_ROUTING_LAYER) \
-	    $(PNR) flow/views.tcl > $(TOP_VIEW_DIR)/logs/$$view.log 2>&1 || { tail -n 20 $(TOP_VIEW_DIR)/logs/$$view.log; exit 1; }; \
-	done
-	cp $(BUILD)/hrre_top/final.gds $(BUILD)/hrre_top/final.v $(BUILD)/hrre_top/final.spef \
-	  $(TOP_VIEW_DIR)/hrre_top.lef $(VIEW_CORNERS:%=$(TOP_VIEW_DIR)/hrre_top_%.lib) \
-	  constraints/hrre_top.*.sdc $(HANDOFF)/hrre_top/
-	$(PYTHON) scripts/pin_order.py $(BUILD)/hrre_top/final.def $(HANDOFF)/hrre_top/pin_order.csv
+include flow/handoff.mk

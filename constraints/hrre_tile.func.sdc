@@ -35,18 +35,24 @@ set_load 10 [get_ports term_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# broadcast repeater, up to 250 um away
-set_input_delay  {*}$outside -max 300 [get_ports {cov_* cfg_* rst_n}]
+# Each budget is the top's own path beyond the tile pin, read in flat
+# timing of both routed levels, with about 20 ps of margin, so that the
+# tile alone is at least as strict as the flat design at its boundary.
+
+# broadcast repeater in the centre, up to 250 um away
+set_input_delay  {*}$outside -max 420 [get_ports {cov_* cfg_* rst_n}]
 set_input_delay  {*}$outside -min 0   [get_ports {cov_* cfg_* rst_n}]
 
 # reduction input register, about 250 um away
-set_output_delay {*}$outside -max 250 [get_ports term_*]
-set_output_delay {*}$outside -min 0   [get_ports term_*]
+set_output_delay {*}$outside -max 290 [get_ports term_*]
+set_output_delay {*}$outside -min -20 [get_ports term_*]
 
-# macro inputs, with the macro clock 50 ps early
-# The negative minimum asks the tile to hold each output 25 ps past its clock
-# edge, so that hold padding for the macro lands inside the tile.
-set_output_delay {*}$outside -max 120 [get_ports {lb_rd_en lb_rd_addr* lb_wr_*}]
+# macro inputs, whose clock arrives about 60 ps (SS) and 38 ps (FF) early
+# The maximum covers the top's buffers that take lb_wr_addr and lb_rd_addr
+# to both macros. The negative minimum asks the tile to hold each output
+# 25 ps past its clock edge, so that hold padding for the macro lands
+# inside the tile.
+set_output_delay {*}$outside -max 240 [get_ports {lb_rd_en lb_rd_addr* lb_wr_*}]
 set_output_delay {*}$outside -min -25 [get_ports {lb_rd_en lb_rd_addr* lb_wr_*}]
 
 # macro read data, 218 ps access after the early macro clock
@@ -54,7 +60,7 @@ set_input_delay  {*}$outside -max 220 [get_ports lb_rd_data*]
 set_input_delay  {*}$outside -min 120 [get_ports lb_rd_data*]
 
 # scan ports, idle in func, on the broadcast and reduction budgets
-set_input_delay  {*}$outside -max 300 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -max 420 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 250 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+set_output_delay {*}$outside -max 290 [get_ports scan_out*]
+set_output_delay {*}$outside -min -20 [get_ports scan_out*]

@@ -31,13 +31,13 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------
-# Port budgets, derived from the top's paths in the specification
+# Port budgets, from the top's paths in flat timing (specification, timing budgets)
 # ------------------------------------------------------------------
 
 [[timing.port]]
 name     = ["cov_*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name     = ["lb_rd_data*"]
@@ -47,12 +47,12 @@ input_ns = [0.120, 0.220]
 [[timing.port]]
 name      = ["lb_rd_en", "lb_rd_addr*", "lb_wr_*"]
 modes     = ["func"]
-output_ns = [-0.025, 0.120]
+output_ns = [-0.025, 0.240]
 
 [[timing.port]]
 name      = ["term_*", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.250]
+output_ns = [-0.020, 0.290]
 
 [[timing.port]]
 name     = ["lb_rd_data*"]
