@@ -140,22 +140,22 @@ $(BUILD)/%/reports/7_report.rpt: $(STAMPS)/7_report.md5
 ROUTED_LEVELS = hrre_tile hrre_top
 ROUTE_CORNERS = ss ff tt
 ROUTE_KIT     = $(LAYOUT_KIT) flow/summary.tcl
-ROUTE_STAGE   = CORNERS='$(ROUTE_CORNERS)' HOLD_MARGIN=$($*_HOLD_MARGIN)
+ROUTE_STAGE   = CORNERS='$(ROUTE_CORNERS)' HOLD_MARGIN=$($*_HOLD_MARGIN) SETUP_MARGIN=$($*_SETUP_MARGIN)
 KLAYOUT       = klayout -b
 
 routed = $(ROUTED_LEVELS:%=$(BUILD)/%/$(1))
 
 $(call routed,stamps/7_cts.md5): $(STAMPS)/7_cts.md5: $(BUILD)/%/6_dplace.odb FORCE
-	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl flow/$*/macro_clock.tcl),$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN))
+	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl flow/$*/macro_clock.tcl),$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
 
 $(call routed,stamps/8_groute.md5): $(STAMPS)/8_groute.md5: $(BUILD)/%/7_cts.odb FORCE
-	$(call stamp,$(@D)/7_cts.md5 $(ROUTE_KIT) flow/global_route.tcl,$(VT) $($*_HOLD_MARGIN))
+	$(call stamp,$(@D)/7_cts.md5 $(ROUTE_KIT) flow/global_route.tcl,$(VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
 
 $(call routed,stamps/9_droute.md5): $(STAMPS)/9_droute.md5: $(BUILD)/%/8_groute.odb FORCE
 	$(call stamp,$(@D)/8_groute.md5 $(ROUTE_KIT) flow/detail_route.tcl,$(VT))
 
 $(call routed,stamps/10_eco.md5): $(STAMPS)/10_eco.md5: $(BUILD)/%/9_droute.odb FORCE
-	$(call stamp,$(@D)/9_droute.md5 $(ROUTE_KIT) flow/eco.tcl,$(VT) $($*_HOLD_MARGIN))
+	$(call stamp,$(@D)/9_droute.md5 $(ROUTE_KIT) flow/eco.tcl,$(VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
 
 $(call routed,stamps/11_final.md5): $(STAMPS)/11_final.md5: $(BUILD)/%/10_eco.odb FORCE
 	$(call stamp,$(@D)/10_eco.md5 $(ROUTE_KIT) flow/final.tcl,$(VT))

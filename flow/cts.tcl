@@ -46,7 +46,7 @@ estimate_parasitics -placement
 # Setup is repaired in functional mode. Hold repair then frees scan_en, so
 # that the shift paths into each scan input get their hold buffers too.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

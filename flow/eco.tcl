@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # scan_en free as in the stages before.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

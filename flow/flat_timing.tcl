@@ -175,6 +175,13 @@ dict set crossings "lb_* to macros"    [crossing tile_to_macros \
 dict set crossings "macros to lb_rd"   [crossing macros_to_tile \
   -through [tile_pins lb_rd_data*]]
 
+# The slack figures are taken before the macro clock section sets the
+# derates aside.
+set setup_wns [format %.1f [worst_slack -max]]
+set setup_tns [format %.1f [total_negative_slack -max]]
+set hold_wns  [format %.1f [worst_slack -min]]
+set hold_tns  [format %.1f [total_negative_slack -min]]
+
 # ---------------------------------------------------------------- macro clock
 # Each macro's clock must arrive 35 to 65 ps before the mean clock of its
 # tile's line-buffer registers, those that launch lb_* and those that take
@@ -256,10 +263,10 @@ foreach {label value} [list \
     "tile parasitics"    $::env(TILE_SPEF) \
     "unannotated"        "$unannotated drivers, none of them timed" \
     "clocks"             [expr {$clock_tree_built ? "propagated" : "ideal"}] \
-    "setup wns (ps)"     [format %.1f [worst_slack -max]] \
-    "setup tns (ps)"     [format %.1f [total_negative_slack -max]] \
-    "hold wns (ps)"      [format %.1f [worst_slack -min]] \
-    "hold tns (ps)"      [format %.1f [total_negative_slack -min]]] {
+    "setup wns (ps)"     $setup_wns \
+    "setup tns (ps)"     $setup_tns \
+    "hold wns (ps)"      $hold_wns \
+    "hold tns (ps)"      $hold_tns] {
   puts $summary [format "  %-20s %s" $label $value]
 }
 puts $summary [format "  %-20s %8s %8s  %-13s %s" crossing "setup" "hold" "clock (ps)" "worst setup path"]

@@ -17,6 +17,10 @@ hrre_tile_PLACE_DENSITY     = 0.74
 # the mean arrival, so the tree may spend at most 20 ps of skew on timing.
 hrre_tile_CLOCK_SKEW        = 20
 
+# Setup needs no margin in the tile, which keeps its clock tree and so the
+# macro clock offset at the top as they are.
+hrre_tile_SETUP_MARGIN      = 0
+
 # Hold is repaired to a margin, since flat timing across the top read the
 # tile's hold paths 4 to 6 ps worse than the tile alone.
 hrre_tile_HOLD_MARGIN       = 10

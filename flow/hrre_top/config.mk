@@ -22,6 +22,10 @@ hrre_top_SCAN_CHAINS       = 24 25 26 27
 # centre column, and must clock within 35 ps of the mean arrival.
 hrre_top_CLOCK_SKEW        = 30
 
+# Setup is repaired to a margin, since the flow's extraction and flat timing
+# read the reduction's paths up to 20 ps worse than sign-off's own.
+hrre_top_SETUP_MARGIN      = 10
+
 # Hold is repaired to the tile's margin. The line-buffer macros' own 50 ps
 # of hold at every corner comes from their Liberty view.
 hrre_top_HOLD_MARGIN       = 10

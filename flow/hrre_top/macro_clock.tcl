@@ -46,8 +46,8 @@ if {$macro_clock_step eq "free"} {
 # own insertion delay to its line-buffer registers less the planned offset,
 # so the offset holds by construction in every tile and the tile's own
 # clock arrival moves it with the tile.
-set head_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$branch_vt]
-set leaf_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$branch_vt]
+set head_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_$branch_vt]
+set leaf_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_$branch_vt]
 set branch_insts {}
 set branch_nets  {}
 
