@@ -88,6 +88,23 @@ The top drives ``cov_*`` of every tile with the same values in the same
 cycle, and ``cfg_addr`` and ``cfg_data`` alike. Only ``cfg_valid`` is decoded
 for each tile.
 
+The top sets ``cov_valid`` only for the pixels of a coverage tile, framed as
+in sections 3.2 and 3.3, and the tile numbers them by counting from the pixel
+with ``cov_sot``. The tile takes a pixel only in a cycle with ``cov_valid``
+and ``rst_n`` both high. The timing of the tile ports is counted from the
+cycle t in which a pixel is on ``cov_*``. A read, write or column result of
+that pixel in cycle t + d takes place only if ``rst_n`` at the tile is high in
+every cycle from t to t + d - 2. A reset at the tile in cycle u thus cancels
+all that earlier pixels would still send from cycle u + 2 on. After power-up,
+``lb_rd_en``, ``lb_wr_en`` and ``term_valid`` are undefined until the second
+cycle after the tile's ``rst_n`` first goes low.
+
+Pixel (y + H, x + H) completes the window of output pixel (y, x). For that
+pixel the tile drives C(y, x) on ``term_i`` and ``term_q`` with ``term_valid``
+high in cycle t + 9. ``term_valid`` is low in every other cycle, including
+all cycles after a reset until the result of the first window completed after
+it.
+
 3 Input stream
 ==============
 
@@ -334,17 +351,32 @@ holds column x of the four previous row results, 28 bits each as
 [111:84]. The high macro's bits 63 to 48 are written as 0 and never read, and
 the write mask is all ones.
 
-For the pixel that completes row result R(r, x), the tile reads word x,
-combines it with R(r, x) in the column pass, and writes back
-{word[83:0], R(r, x)} to word x. Accesses to one word are one line (128
-pixels) apart, so a read never meets a write of its own word in one cycle,
-and the order of a read and a write to different words in one cycle is free.
+Pixel (r, x + H) completes row result R(r, x), for H <= x <= 127 - H. For
+that pixel the tile reads word x, combines it with R(r, x) in the column
+pass, and writes back {word[83:0], R(r, x)} to word x, where word is the data
+that this read returned. The accesses are listed below, in the cycles of
+section 2.2.
 
-Each tile register of ``lb_rd_addr`` and ``lb_rd_en`` is launched in the
-cycle after the pixel enters the tile. The macro registers them on the next
-edge, and ``lb_rd_data`` is registered in the tile two cycles after the
-address was launched. The read data of a cycle with ``lb_rd_en`` low is not
-used.
+=====  ==============  ===================================================
+cycle  ports           access
+=====  ==============  ===================================================
+t + 2  ``lb_rd_*``     ``lb_rd_en`` high, ``lb_rd_addr`` = x
+t + 3  ``lb_rd_data``  word x, from the macro's register
+t + 6  ``lb_wr_*``     ``lb_wr_en`` high, ``lb_wr_addr`` = x,
+                       ``lb_wr_data`` = {word[83:0], R(r, x)}
+=====  ==============  ===================================================
+
+These writes are the only ones. Word x is therefore written exactly once for
+every line r whose pixel (r, x + H) the tile takes, unless a reset cancels the
+write, and words 0 to H - 1 and 128 - H to 127 are never written.
+``lb_wr_en`` is low in every other cycle. By the rule of section 2.2 this
+covers a reset at the tile from the second cycle after ``rst_n`` goes low,
+and every cycle before the tile's first coverage pixel.
+
+Accesses to one word are one line (128 pixels) apart, so a read never meets a
+write of its own word in one cycle, and the order of a read and a write to
+different words in one cycle is free. The read data of a cycle with
+``lb_rd_en`` low is not used.
 
 9 Reference model
 =================

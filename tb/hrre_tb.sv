@@ -17,6 +17,22 @@ module hrre_tb;
   localparam int NO_TILE       = 'hFF;
   localparam int WATCHDOG_SLACK = 2000;
 
+  // ---------------------------------------------------------------- reference tile sizes
+  // Lags after the pixel is on cov_* (interface datasheet, sections 2.2 and 8)
+  localparam int READ_LAG      = 2;
+  localparam int DATA_LAG      = 3;
+  localparam int WRITE_LAG     = 6;
+  localparam int TERM_LAG      = 9;
+  // From in_* to the tile ports (specification, section 4)
+  localparam int TILE_DELAY    = 3;
+  localparam int HALO          = 2;
+  localparam int LINE          = 128;
+  localparam int ROW_BANK      = 'h00;
+  localparam int COLUMN_BANK   = 'h10;
+  localparam int BANK_SIZE     = 10;
+  localparam int LANES         = 16;
+  localparam int NEVER         = 32'h7fff_ffff;
+
   // ---------------------------------------------------------------- ports
   logic        clk      = 1'b0;
   logic        rst_n    = 1'b0;
@@ -48,6 +64,63 @@ module hrre_tb;
     .scan_out  (scan_out)
   );
 
+  // ---------------------------------------------------------------- reference tile
+  // The bench may not look inside the top, so it keeps a tile of its own and
+  // feeds it what the top sends to tile 0, to check the tile's ports.
+  logic         tile_rst_n     = 1'b0;
+  logic         tile_cov_valid = 1'b0;
+  logic [7:0]   tile_cov_pixel = '0;
+  logic         tile_cov_sot   = 1'b0;
+  logic         tile_cov_eol   = 1'b0;
+  logic         tile_cfg_valid = 1'b0;
+  logic [5:0]   tile_cfg_addr  = '0;
+  logic [9:0]   tile_cfg_data  = '0;
+  logic         lb_rd_en;
+  logic [6:0]   lb_rd_addr;
+  logic [111:0] lb_rd_data;
+  logic         lb_wr_en;
+  logic [6:0]   lb_wr_addr;
+  logic [111:0] lb_wr_data;
+  logic         term_valid;
+  logic [15:0]  term_i;
+  logic [15:0]  term_q;
+  logic [1:0]   tile_scan_out;
+  logic [111:0] line_buffer [LINE];
+
+  hrre_tile u_reference_tile (
+    .clk        (clk),
+    .rst_n      (tile_rst_n),
+    .cov_valid  (tile_cov_valid),
+    .cov_pixel  (tile_cov_pixel),
+    .cov_sot    (tile_cov_sot),
+    .cov_eol    (tile_cov_eol),
+    .cfg_valid  (tile_cfg_valid),
+    .cfg_addr   (tile_cfg_addr),
+    .cfg_data   (tile_cfg_data),
+    .lb_rd_en   (lb_rd_en),
+    .lb_rd_addr (lb_rd_addr),
+    .lb_rd_data (lb_rd_data),
+    .lb_wr_en   (lb_wr_en),
+    .lb_wr_addr (lb_wr_addr),
+    .lb_wr_data (lb_wr_data),
+    .term_valid (term_valid),
+    .term_i     (term_i),
+    .term_q     (term_q),
+    .scan_en    (1'b0),
+    .scan_in    (2'b00),
+    .scan_out   (tile_scan_out)
+  );
+
+  // line buffer with the macro's registered read
+  always @(posedge clk) begin
+    if (lb_rd_en) begin
+      lb_rd_data <= line_buffer[lb_rd_addr];
+    end
+    if (lb_wr_en) begin
+      line_buffer[lb_wr_addr] <= lb_wr_data;
+    end
+  end
+
   // ---------------------------------------------------------------- case files
   // stim word       {rst_n, in_valid, in_sot, in_eol, in_data[15:0]}
   // expected beat   {tile[7:0] at 55:48, sot at 41, eol at 40, data at 39:24, source cycle at 23:0}
@@ -77,6 +150,22 @@ module hrre_tb;
   int    errors      = 0;
   int    latency_max = 0;
   bit    tile_ok     [MAX_TILES];
+
+  // ---------------------------------------------------------------- reference tile state
+  // Framing and open packet of the top, and one lane per cycle of the pixel at cov_*
+  bit           stream_open   = 1'b0;
+  int           stream_pos    = 0;
+  bit           packet_open   = 1'b0;
+  int           packet_target = 0;
+  int           packet_count  = 0;
+  int           packet_item   = 0;
+  int           tile_start    = 0;
+  bit           lane_pixel    [LANES];
+  bit           lane_column   [LANES];
+  bit           lane_window   [LANES];
+  int           lane_place    [LANES];
+  int           lane_cut      [LANES];
+  logic [111:0] lane_read     [LANES];
 
   // ---------------------------------------------------------------- clock
   initial begin : clock_gen
@@ -198,6 +287,151 @@ module hrre_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- reference tile feed
+  function automatic int lane_of(int cycle);
+    return cycle & (LANES - 1);
+  endfunction
+
+  // A reset at the tile cuts the lanes of every pixel before it.
+  function automatic void take(int cycle, int place);
+    int lane;
+
+    lane              = lane_of(cycle);
+    lane_pixel[lane]  = 1'b0;
+    lane_cut[lane]    = NEVER;
+    if (!tile_rst_n) begin
+      for (int other = 0; other < LANES; other++) begin
+        if (lane_cut[other] > cycle) begin
+          lane_cut[other] = cycle;
+        end
+      end
+    end else if (tile_cov_valid) begin
+      lane_pixel[lane]  = 1'b1;
+      lane_place[lane]  = place;
+      lane_column[lane] = place % LINE >= 2 * HALO;
+      lane_window[lane] = place % LINE >= 2 * HALO && place / LINE >= 2 * HALO;
+    end
+  endfunction
+
+  // The top sends only the pixels of a coverage tile, and drops a beat that
+  // meets its own reset one cycle after the port.
+  task automatic drive_tile(int cycle);
+    logic [19:0] word;
+    bit          sent;
+    bit          framed;
+
+    tile_cov_valid = 1'b0;
+    tile_cfg_valid = 1'b0;
+    if (cycle < TILE_DELAY) begin
+      tile_rst_n = 1'b0;
+      take(cycle, 0);
+      return;
+    end
+
+    word       = stim[cycle - TILE_DELAY];
+    sent       = word[19] && stim[cycle - TILE_DELAY + 1][19];
+    tile_rst_n = word[19];
+
+    // framing
+    framed = 1'b0;
+    if (!word[19]) begin
+      stream_open = 1'b0;
+    end else if (word[18] && !word[15] && (word[17] || stream_open)) begin
+      stream_pos  = word[17] ? 0 : stream_pos + 1;
+      stream_open = stream_pos < TILE_PIXELS - 1;
+      framed      = 1'b1;
+    end
+
+    // coefficient packets of term 0
+    if (!word[19]) begin
+      packet_open = 1'b0;
+    end else if (word[18] && word[15] && word[14]) begin
+      packet_target = int'(word[13:8]);
+      packet_count  = int'(word[4:0]);
+      packet_item   = 0;
+      packet_open   = packet_count > 0;
+    end else if (word[18] && word[15] && packet_open) begin
+      if (sent && (packet_target == ROW_BANK || packet_target == COLUMN_BANK)
+          && packet_item < BANK_SIZE) begin
+        tile_cfg_valid = 1'b1;
+        tile_cfg_addr  = {packet_target == COLUMN_BANK, 5'(packet_item)};
+        tile_cfg_data  = word[9:0];
+      end
+      packet_item++;
+      packet_open = packet_item < packet_count;
+    end else if (word[18] && !word[15] && word[17]) begin
+      packet_open = 1'b0;
+    end
+
+    // coverage pixel
+    tile_cov_valid = sent && framed;
+    tile_cov_pixel = word[7:0];
+    tile_cov_sot   = word[17];
+    tile_cov_eol   = word[16];
+    take(cycle, stream_pos);
+  endtask
+
+  // ---------------------------------------------------------------- reference tile check
+  // A pixel's event in cycle u stands only if the tile's rst_n stayed high to u - 2.
+  function automatic bit alive(int lane, int cycle);
+    return lane_pixel[lane] && lane_cut[lane] > cycle - 2;
+  endfunction
+
+  function automatic int word_of(int lane);
+    return lane_place[lane] % LINE - HALO;
+  endfunction
+
+  function automatic string pixel_of(int lane);
+    return $sformatf("reference tile, pixel (%0d, %0d)", lane_place[lane] / LINE,
+                     lane_place[lane] % LINE);
+  endfunction
+
+  function automatic void check_tile(int cycle);
+    int lane;
+
+    if (cycle < tile_start + 2) begin
+      return;
+    end
+
+    // read of the pixel's word
+    lane = lane_of(cycle - READ_LAG);
+    if (alive(lane, cycle) && lane_column[lane]
+        && (!lb_rd_en || int'(lb_rd_addr) != word_of(lane))) begin
+      mismatch(cycle, $sformatf("%s: read en %0b word %0d, expected word %0d", pixel_of(lane),
+                                lb_rd_en, lb_rd_addr, word_of(lane)));
+    end
+
+    lane = lane_of(cycle - DATA_LAG);
+    lane_read[lane] = lb_rd_data;
+
+    // write back of the shifted word
+    lane = lane_of(cycle - WRITE_LAG);
+    if (lb_wr_en && !(alive(lane, cycle) && lane_column[lane])) begin
+      mismatch(cycle, $sformatf("reference tile: write of word %0d that no pixel calls for",
+                                lb_wr_addr));
+    end else if (!lb_wr_en && alive(lane, cycle) && lane_column[lane]) begin
+      mismatch(cycle, $sformatf("%s: write of word %0d missing", pixel_of(lane), word_of(lane)));
+    end else if (lb_wr_en) begin
+      if (int'(lb_wr_addr) != word_of(lane)) begin
+        mismatch(cycle, $sformatf("%s: write to word %0d, expected word %0d", pixel_of(lane),
+                                  lb_wr_addr, word_of(lane)));
+      end
+      if (lb_wr_data[111:28] != lane_read[lane][83:0]) begin
+        mismatch(cycle, $sformatf("%s: rows written %h, rows read %h", pixel_of(lane),
+                                  lb_wr_data[111:28], lane_read[lane][83:0]));
+      end
+    end
+
+    // column result
+    lane = lane_of(cycle - TERM_LAG);
+    if (term_valid && !(alive(lane, cycle) && lane_window[lane])) begin
+      mismatch(cycle, $sformatf("reference tile: term_valid, no window done %0d cycles before",
+                                TERM_LAG));
+    end else if (!term_valid && alive(lane, cycle) && lane_window[lane]) begin
+      mismatch(cycle, $sformatf("%s: term_valid missing", pixel_of(lane)));
+    end
+  endfunction
+
   // ---------------------------------------------------------------- watchdog
   initial begin : watchdog
     wait (clock_on);
@@ -261,16 +495,25 @@ module hrre_tb;
       $display("case %s has no reset", test_name);
       abort_run();
     end
+    // The tile's checks start two cycles after the first reset reaches its rst_n.
+    tile_start = check_start - 2 + TILE_DELAY;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pixel[lane] = 1'b0;
+      lane_cut[lane]   = NEVER;
+    end
     $display("%s: %0d cycles, %0d beats, checked from cycle %0d", test_name, cycles, beats,
              check_start);
 
     drive(0);
+    drive_tile(0);
     clock_on = 1'b1;
     for (int cycle = 1; cycle < cycles; cycle++) begin
       @(posedge clk);
       #(drive_ns);
       check(cycle);
+      check_tile(cycle);
       drive(cycle);
+      drive_tile(cycle);
     end
 
     while (next_beat < beats) begin
