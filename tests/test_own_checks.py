@@ -122,3 +122,41 @@ def test_floorplan_fails_wide_channel_and_aspect(tmp_path):
     assert result.returncode == 1
     assert "FAIL aspect ratio" in result.stdout, result.stdout
     assert "FAIL channels between units [20.0" in result.stdout, result.stdout
+
+
+# ---------------------------------------------------------------- power breakdown
+def breakdown(report, tmp_path, instances=None):
+    top, tile = tmp_path / "top", tmp_path / "tile"
+    (top / "power").mkdir(parents=True)
+    tile.mkdir()
+    (top / "report.json").write_text((CASES / report).read_text())
+    (top / "power" / "instances.tsv").write_text(instances or (CASES / "power_instances.tsv").read_text())
+    (tile / "report.json").write_text((CASES / "power_tile.json").read_text())
+    return run("power_breakdown.py", top, "--tile", tile, "--limits", CASES / "power_limits.toml")
+
+
+def test_breakdown_passes_when_classes_add_up(tmp_path):
+    result = breakdown("power_top.json", tmp_path)
+    assert result.returncode == 0, result.stdout
+    rows = {line[:30].strip(): line[30:].split() for line in result.stdout.splitlines()}
+    assert rows["line-buffer macros"] == ["2", "15.000", "0.100", "0.260", "15.360", "45.10"]
+    assert rows["line-buffer macro allowance"] == ["2", "-", "-", "-", "6.000", "17.62"]
+    assert rows["tiles"] == ["2", "8.000", "3.960", "0.040", "12.000", "35.24"]
+    assert rows["clock tree"][:1] + rows["clock tree"][4:5] == ["3", "0.080"]
+    assert rows["registers u_reduce"][4] == "0.211"
+    assert rows["combinational logic"][:1] == ["2"]
+    assert "POWER BREAKDOWN PASS" in result.stdout
+
+
+def test_breakdown_fails_when_classes_fall_short(tmp_path):
+    result = breakdown("power_top_off.json", tmp_path)
+    assert result.returncode == 1
+    assert "classes add up to 34.054 mW, -0.300 mW from the run's 34.354 mW" in result.stdout
+
+
+def test_breakdown_fails_without_leakage_column(tmp_path):
+    lines = (CASES / "power_instances.tsv").read_text().splitlines()
+    short = "\n".join("\t".join(line.split("\t")[:4] + line.split("\t")[5:]) for line in lines) + "\n"
+    result = breakdown("power_top.json", tmp_path, instances=short)
+    assert result.returncode == 1
+    assert "columns missing: leakage_w" in result.stdout
