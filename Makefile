@@ -31,6 +31,10 @@ TILE_VIEW_DIR         = $(BUILD)/hrre_tile/views
 TILE_VIEWS            = $(TILE_VIEW_DIR)/hrre_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEW_DIR)/hrre_tile_%.lib)
 hrre_top_BLOCK_VIEWS  = $(TILE_VIEWS)
 
+# The top sizes its macros' clock branch from the tile's insertion delay to
+# its line-buffer registers, which the tile's final stage reports.
+hrre_top_BLOCK_REPORTS = $(BUILD)/hrre_tile/reports/line_buffer_clock.txt
+
 # ---------------------------------------------------------------- targets
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile synth-top \
         floorplan-top place-top cts-top route-top final-top flow-ci clean-tile clean-top FORCE
@@ -146,7 +150,7 @@ KLAYOUT       = klayout -b
 routed = $(ROUTED_LEVELS:%=$(BUILD)/%/$(1))
 
 $(call routed,stamps/7_cts.md5): $(STAMPS)/7_cts.md5: $(BUILD)/%/6_dplace.odb FORCE
-	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl flow/$*/macro_clock.tcl),$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
+	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl flow/$*/macro_clock*.tcl),$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
 
 $(call routed,stamps/8_groute.md5): $(STAMPS)/8_groute.md5: $(BUILD)/%/7_cts.odb FORCE
 	$(call stamp,$(@D)/7_cts.md5 $(ROUTE_KIT) flow/global_route.tcl,$(VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
@@ -155,7 +159,7 @@ $(call routed,stamps/9_droute.md5): $(STAMPS)/9_droute.md5: $(BUILD)/%/8_groute.
 	$(call stamp,$(@D)/8_groute.md5 $(ROUTE_KIT) flow/detail_route.tcl,$(VT))
 
 $(call routed,stamps/10_eco.md5): $(STAMPS)/10_eco.md5: $(BUILD)/%/9_droute.odb FORCE
-	$(call stamp,$(@D)/9_droute.md5 $(ROUTE_KIT) flow/eco.tcl,$(VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
+	$(call stamp,$(@D)/9_droute.md5 $(ROUTE_KIT) flow/eco.tcl $(wildcard flow/$*/eco.tcl flow/$*/macro_clock_nets.tcl) $($*_BLOCK_REPORTS),$(VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
 
 $(call routed,stamps/11_final.md5): $(STAMPS)/11_final.md5: $(BUILD)/%/10_eco.odb FORCE
 	$(call stamp,$(@D)/10_eco.md5 $(ROUTE_KIT) flow/final.tcl,$(VT))

@@ -43,8 +43,8 @@ set outside [at_mean_arrival core_clk]
 set_input_delay  {*}$outside -max 420 [get_ports {cov_* cfg_* rst_n}]
 set_input_delay  {*}$outside -min 0   [get_ports {cov_* cfg_* rst_n}]
 
-# reduction input register, about 250 um away
-set_output_delay {*}$outside -max 290 [get_ports term_*]
+# reduction input register and its clock gate, about 250 um away
+set_output_delay {*}$outside -max 320 [get_ports term_*]
 set_output_delay {*}$outside -min -20 [get_ports term_*]
 
 # macro inputs, whose clock arrives about 60 ps (SS) and 38 ps (FF) early
@@ -62,5 +62,5 @@ set_input_delay  {*}$outside -min 120 [get_ports lb_rd_data*]
 # scan ports, idle in func, on the broadcast and reduction budgets
 set_input_delay  {*}$outside -max 420 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 290 [get_ports scan_out*]
+set_output_delay {*}$outside -max 320 [get_ports scan_out*]
 set_output_delay {*}$outside -min -20 [get_ports scan_out*]

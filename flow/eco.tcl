@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
   }]
 }
 
+# ---------------------------------------------------------------- level cells
+# A level may resize cells of its own ahead of the repairs.
+if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
+
 # ---------------------------------------------------------------- repair
 # Slew and load first, then setup in functional mode, then hold with
 # scan_en free as in the stages before.

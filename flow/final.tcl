@@ -56,7 +56,7 @@ foreach net [$block getNets] {
 # written before it.
 write_db      $build/final.odb
 write_def     $build/final.def
-write_verilog -remove_cells [list FILLER_ASAP7_75t_$primary FILLERxp5_ASAP7_75t_$primary] $build/final.v
+write_verilog -remove_cells $fillers $build/final.v
 
 # ---------------------------------------------------------------- extraction
 # ASAP7's rules hold one model, so one file serves every corner.
@@ -75,3 +75,7 @@ write_summary 11_final [concat \
         "check violations" $check_violations \
         "unrouted nets"    $unrouted] \
   [timing_figures] [clock_figures] [cell_figures]]
+
+# ---------------------------------------------------------------- level figures
+# A level may report figures of its own that the level above reads.
+if {[file exists flow/$level/final.tcl]} { source flow/$level/final.tcl }

@@ -169,7 +169,7 @@ set crossings [dict create]
 dict set crossings "broadcast to tile" [crossing broadcast_to_tile \
   -from $broadcast -through [tile_pins cov_* cfg_* rst_n]]
 dict set crossings "term to reduction" [crossing term_to_reduction \
-  -through [tile_pins term_*] -to $reduction]
+  -through [tile_pins term_*]]
 dict set crossings "lb_* to macros"    [crossing tile_to_macros \
   -through [tile_pins lb_rd_en lb_rd_addr* lb_wr_*]]
 dict set crossings "macros to lb_rd"   [crossing macros_to_tile \

@@ -52,7 +52,7 @@ output_ns = [-0.025, 0.240]
 [[timing.port]]
 name      = ["term_*", "scan_out*"]
 modes     = ["func"]
-output_ns = [-0.020, 0.290]
+output_ns = [-0.020, 0.320]
 
 [[timing.port]]
 name     = ["lb_rd_data*"]

@@ -23,6 +23,8 @@ proc tile_macros {k} {
   return $found
 }
 
+source flow/hrre_top/macro_clock_nets.tcl
+
 # ---------------------------------------------------------------- free
 # The tree builder would balance the macros against the tile registers, so
 # their clock pins leave the clock net until their own branch exists.
@@ -109,3 +111,11 @@ global_connect
 set_dont_touch [get_cells $branch_insts]
 set_dont_touch [get_nets $branch_nets]
 puts "macro clock: [llength $branch_insts] branch buffers on [llength $branch_nets] nets"
+
+# ---------------------------------------------------------------- line-buffer nets
+# The repair round on extracted parasitics sizes the branch's heads, so
+# hold on the line-buffer nets is left alone until then. Hold buffers put
+# there against the branch as first built would stay once the offset grew.
+set held_nets [line_buffer_nets]
+set_dont_touch $held_nets
+puts "macro clock: [llength $held_nets] line-buffer nets kept from repair until the repair round"
