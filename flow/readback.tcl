@@ -187,8 +187,9 @@ proc boundary_slacks {} {
 
 # ---------------------------------------------------------------- view
 # The wrapper is linked before the netlist, whose module of the same name
-# would otherwise stand in for the view. The view's arcs hold the level's
-# derate already, so it is taken off the view's instance.
+# would otherwise stand in for the view. The view's delay arcs are nominal
+# and its check arcs hold the level's own derate, so the view's instance
+# takes the constraints' cell derate like any cell.
 set ports {}
 set channel [open $netlist]
 foreach line [split [read $channel] \n] {
@@ -224,8 +225,6 @@ if {[llength $unbound]} {
 }
 
 read_sdc $sdc
-set_timing_derate -early 1.0 -cell_delay [get_cells u_view]
-set_timing_derate -late  1.0 -cell_delay [get_cells u_view]
 set_propagated_clock [all_clocks]
 set view_slacks [boundary_slacks]
 
