@@ -1,29 +1,29 @@
 name,figure,value
 hrre_tile,bench_latency_max_cycles,23
 hrre_tile,bench_pixels_per_cycle,1
-hrre_tile,cell_area_um2,2353.66
+hrre_tile,cell_area_um2,2385.35
 hrre_tile,core_area_um2,3122.79
 hrre_tile,die_area_um2,3252.03
 hrre_tile,excepted_endpoints,0
 hrre_tile,exceptions,2
-hrre_tile,hold_slack_ns,0.011804
+hrre_tile,hold_slack_ns,0.010549
 hrre_tile,period_ns,0.709
-hrre_tile,power_mw,6.43282
-hrre_tile,setup_slack_ns,0.016232
-hrre_tile,synth_cells,13919
+hrre_tile,power_mw,6.2183
+hrre_tile,setup_slack_ns,0.01184
+hrre_tile,synth_cells,13791
 hrre_tile,timed_endpoints,8542
-hrre_tile,wire_length_um,59888.8
+hrre_tile,wire_length_um,61521.5
 hrre_top,bench_latency_max_cycles,23
 hrre_top,bench_pixels_per_cycle,1
-hrre_top,cell_area_um2,4609.54
+hrre_top,cell_area_um2,4554.68
 hrre_top,core_area_um2,78500.2
 hrre_top,die_area_um2,79171.7
 hrre_top,excepted_endpoints,0
 hrre_top,exceptions,2
-hrre_top,hold_slack_ns,0.011181
+hrre_top,hold_slack_ns,0.012237
 hrre_top,period_ns,0.709
-hrre_top,power_mw,347.563
-hrre_top,setup_slack_ns,0.012187
+hrre_top,power_mw,345.003
+hrre_top,setup_slack_ns,0.00612
 hrre_top,synth_cells,24344
 hrre_top,timed_endpoints,18068
-hrre_top,wire_length_um,251408
+hrre_top,wire_length_um,251708
