@@ -30,10 +30,12 @@ R2    configuration banks gated only by their         high      the enable of ev
                                                                                                                     random starts; the four-state simulation
 R3    the write rule put the newest row in            high      write {word[83:0], R(y, x)} (interface datasheet,   bench run ``line_order``: one-hot and
       bits [111:84], which a symmetric kernel hides             section 8)                                          antisymmetric column kernels on every tap
-R4    hold at every macro input missed by about       high      macro clocks about 50 ps early, and a hold budget   flat timing at SS and FF in both modes,
-      27 ps at FF, with no row for repair in the                on the tile's ``lb_*`` outputs so that padding      and the top's full sign-off run
-      seam                                                      lands inside the tile (specification, sections 9
-                                                                and 10)
+R4    hold at every macro input missed by about       high      each tile's macros clocked from a branch of RVT     flat timing at SS and FF in both modes,
+      27 ps at FF, with no row for repair in the                buffers built by script after the tree, 35 to 65    which fails outside 35 to 65 ps: 45.6 to
+      seam                                                      ps ahead of the tile's line-buffer registers, and   49.4 ps at SS, 38.9 to 41.7 ps at FF, hold
+                                                                a hold budget on the tile's ``lb_*`` outputs so     buffers on 70 of 2,880 ``lb_*`` nets
+                                                                that padding lands inside the tile (specification,  (run 011), and the top's full sign-off run
+                                                                sections 8.2 and 9.4)
 R5    south-row macros placed only R0 or MY, so all   medium    every macro takes its tile's orientation, and the   floorplan check in CI (macro orientation
       256 tile-to-macro nets of a south tile                    low and high macros follow the tile's pin order     and stack order against the tile's)
       crossed with jogs up to 31 um                             (specification, section 9.2)

@@ -52,6 +52,13 @@ hrre_tile  13,587       2,043      22           1,936 um2
 hrre_top   24,340       2,762      31           3,248 um2
 =========  ===========  =========  ===========  ==========
 
+The planned size is therefore the one that ``TAPS`` = 5 gives, with these
+counts: about 187,000 synthesized cells in all, against the requirements'
+estimate of about 330,000 placed cells. The design is neither padded nor cut
+to approach the estimate. The tile's port budgets of section 8.2 later added
+about 330 cells to its synthesis (13,919). Run 013 in runs/ gives the count
+of each level after placement, clock tree and routing.
+
 3 Units
 =======
 
@@ -221,25 +228,34 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 
 Every tile input and output is a register at the tile's edge, so no path
 crosses the boundary combinationally. The tile's port delays are budgets
-taken from the top's paths, counted from the mean clock arrival at the
-tile's registers, and are listed below with their derivation.
+counted from the mean clock arrival at the tile's registers. Each is the
+top's own share of the path beyond the tile pin, read in flat timing of both
+routed levels, plus a margin, so that the tile alone is at least as strict
+as the flat design on every boundary path. They are listed below with the
+flat figures that set them (SS for the maximum, FF for the minimum).
 
 =================================  =====  =====  =====================================================
 ports                              max    min    derivation
 =================================  =====  =====  =====================================================
-cov_*, cfg_*, rst_n, scan_in       300    0      repeater clock to output and a buffered 250 um tree to
-                                                 12 tiles, measured at 262 ps in a trial placement, and
-                                                 about 30 ps of skew between top and tile
-term_*, scan_out                   250    0      about 120 ps across 250 um on M6 and M7 with a repeater
-                                                 in each channel, 30 ps of setup and 30 ps of skew at the
-                                                 reduction input, and 70 ps of reserve for the top
-lb_rd_addr, lb_rd_en, lb_wr_*      120    -25    macro setup of 50 ps, the 50 ps early macro clock and
-                                                 20 ps for spread of that offset. The minimum is the
-                                                 macro hold of 55 ps with its derate, less the early
-                                                 clock, plus the spread
-lb_rd_data                         220    120    the 218 ps access with 10% derate from a clock 50 ps
-                                                 early, 20 ps of spread and the wire. The minimum takes
-                                                 the access with the early derate
+cov_*, cfg_*, rst_n, scan_en,      420    0      the broadcast repeater's clock to output and about
+scan_in                                          250 um of buffered wire to the farthest tile took
+                                                 about 400 ps of the cycle. The top's registers clock
+                                                 after the tile's, so a minimum of 0 is stricter than
+                                                 the top's real hold path
+term_*, scan_out                   320    -20    about 300 ps from the tile pin to the enable of the
+                                                 reduction input's clock gate, whose setup is 47 ps,
+                                                 and a reduction register that clocks up to about
+                                                 15 ps after the tile's mean at FF
+lb_rd_addr, lb_rd_en, lb_wr_*      240    -25    macro setup of 50 ps, the top's buffers that take
+                                                 the address and enable to both macros (up to 140 ps)
+                                                 and the macro clock's offset of about 60 ps at SS.
+                                                 The minimum is the macro hold of 50 ps less the
+                                                 offset of at least 35 ps at FF, and is kept at -25
+                                                 so that the tile pads its outputs with margin
+lb_rd_data                         220    120    the 218 ps access with 10% derate from a clock at
+                                                 least 35 ps early, and the wire. The minimum takes
+                                                 the access with the early derate from a clock at
+                                                 most 65 ps early
 =================================  =====  =====  =====================================================
 
 The negative minimum on the line-buffer outputs makes each output hold for
@@ -281,9 +297,8 @@ long axis west to east. Signals route on M1 to M7, over the tiles on M6 and
 M7, and power on M8 and M9.
 
 The clock enters at the south edge, runs north in the centre column and along
-the middle channel, and reaches each tile's ``clk`` pin and each macro
-column. The macros' clock pins are planned to arrive about 50 ps before the
-tile's line-buffer registers.
+the middle channel, and reaches each tile's ``clk`` pin. Each tile's macros
+are clocked from a branch of their own (section 9.4).
 
 9.3 Sizes
 ---------
@@ -313,6 +328,49 @@ In each tile's own frame the low macro is north of the high macro, and the
 stack's south edge stands 0.96 um above the tile's south edge, so that every
 line-buffer pin of the tile lies on the M4 track of its macro pin. Hard
 blockages cover the tiles, the macros and the seams.
+
+9.4 Macro clock
+---------------
+
+The macros' clock pins must arrive before the tile's line-buffer registers,
+so that the tile's outputs hold long enough for the macros' 50 ps hold
+without buffers on the 144 ``lb_*`` nets of each tile. The target is an
+offset of 35 to 65 ps at SS and at FF, measured from each macro clock pin
+to the mean clock arrival at the tile registers that launch ``lb_*`` and
+take ``lb_rd_data``.
+
+The tree builder would balance the macros against the tile's registers, so
+the macros' ``wclk`` and ``rclk`` pins are taken off the clock net before
+the tree is built. After the tree, each tile's macros get a branch from the
+net that drives the tile's own ``clk`` pin: a head buffer in the middle
+channel below the macro column, and one leaf buffer beside each macro's
+clock pins, in the channel beyond the column. The branch is built the same
+way for every tile and is kept from the repairs and the router's changes by
+``dont_touch``. The offset is the tile's insertion delay to its line-buffer
+registers less the branch's delay.
+
+The tile's tree is LVT, and its delay at FF is about 0.59 of that at SS. A
+branch of the same flavour scales alike, so the offset at FF would be about
+0.59 of that at SS, and an LVT branch could not put both inside the target:
+LVT buffers gave 77 to 81 ps at SS with 43 to 47 ps at FF (run 011). RVT
+buffers slow down more from FF to SS, and a weak driver on a long wire more
+still, so the branch uses RVT cells: a head that drives the wires to both
+leaves, and a BUFx12 leaf for each macro, which drives its 50 fF of clock
+pins with a slew of about 50 ps at TT.
+
+The tile's insertion delay to its line-buffer registers moved by up to
+48 ps at SS from one build of the tile to the next, as its constraints
+changed, so no fixed branch holds the window. The tile's final stage
+reports that delay at each corner (191 ps at SS and 112 ps at FF in the
+closure build). The top's repair round on extracted parasitics tries RVT
+BUFx12f, BUFx6f, BUFx4, BUFx3 and BUFx2 as head on all twelve branches and
+keeps the one whose offsets at SS and FF stay furthest inside the window.
+Hold on the line-buffer nets is left to that round, so that no hold buffer
+is put in against a branch that is resized later. Flat timing measures the
+offset of every macro clock pin at SS and FF and fails outside the target.
+On the closure build the head is a BUFx3, and the offset is 45.6 to 49.4 ps
+at SS and 38.9 to 41.7 ps at FF, with hold buffers on 70 of the 2,880
+line-buffer nets at the top (run 011).
 
 10 Timing budgets
 =================
@@ -372,6 +430,35 @@ M8 straps at 12.5 um and no macro grid, the top's drop was 4.26% on VDD and
 4.71% on VSS at the macros; with both it is 2.19% and 1.43% (runs 009 and
 010).
 
+The first sign-off power on the workload was 347 mW for the whole block,
+of which about 200 mW appeared to be the top's own logic against 15 mW
+planned. The breakdown of the sign-off run (``scripts/power_breakdown.py``)
+shows that the top's own cells draw 13.1 mW, and that the rest are the
+macros, counted twice over, and the tiles. The table below lists the
+classes of the closure build (run 013).
+
+==============================================  =========  ========
+class                                           instances  mW
+==============================================  =========  ========
+line-buffer macros, their Liberty view          24         185.3
+line-buffer macros, 3 mW each from the limits   24         72.0
+tiles, each at its own run's 6.22 mW            12         74.6
+clock tree, with the clock gates                356        4.9
+registers                                       2,762      4.6
+repair buffers                                  7,642      1.5
+hold buffers                                    2,212      0.2
+logic, ties and scan buffers                    24,145     1.9
+total                                                      345.0
+==============================================  =========  ========
+
+The macro's typical-only view gives 7.7 mW a macro on the workload, and the
+sign-off limits add the specified 3 mW to it, so the top's power and its IR
+drop count 10.7 mW a macro. Both figures rest on that view and are
+estimates. By the specification's own count of 3 mW a macro the block draws
+about 160 mW. The tile's run reads the same workload window as the top's
+(35,082.6 ns of the workload run), so the top counts each tile at the power
+of the sustained stream.
+
 12 Verification
 ===============
 
@@ -386,6 +473,11 @@ prints ``FIGURE pixels_per_cycle``, which is 16,384 times the number of
 coverage tiles whose every output pixel arrived, matched the model and met
 the latency bound, divided by the input cycles from the first beat to the
 last, and ``FIGURE latency_max_cycles``.
+
+The bench may not reach inside the top, so it keeps a reference tile of its
+own, fed what the top sends tile 0 and served by a line buffer of its own.
+In every run it checks that tile's ``term_valid`` and its line-buffer reads
+and writes, cycle by cycle, against section 8 of the interface datasheet.
 
 13 Risks
 ========

@@ -27,11 +27,19 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 009    3cc2d61  tile   sign-off PASS     +25.6     0         +11.4      --        0      2,374 um2   009_signoff.rst
 009    938c4a9  top    sign-off, IR      +4.3      0         +10.6      --        0      5,083 um2   009_signoff.rst
 010    8548192  top    sign-off PASS     +19.0     0         +11.2      --        0      5,161 um2   009_signoff.rst
+011    2bfacec  tile   sign-off PASS     +16.2     0         +11.8      --        0      2,354 um2   011_macro_clock.rst
+011    2bfacec  top    sign-off PASS     +12.2     0         +11.2      --        0      4,610 um2   011_macro_clock.rst
+011    ccdacee  tile   sign-off PASS     +11.8     0         +10.5      0         0      2,385 um2   011_macro_clock.rst
+011    ccdacee  top    sign-off PASS     +6.1      0         +12.2      1         0      4,555 um2   011_macro_clock.rst
+012    ccdacee  both   flat timing       +1.2      0         +10.6      --        --     --          012_hierarchy_margins.rst
+013    ccdacee  both   power, size       --        --        --         --        --     --          013_power_and_size.rst
+014    ccdacee  both   hand-off views    --        --        --         --        --     --          014_handoff.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 The cell area of the top in runs 004 to 008 includes the twelve tiles and
 24 macros that it places as blocks; sign-off's figure in run 009 counts the
 top's own cells. Runs 009 and 010 give sign-off's slack, from its own
-extraction. The overflow of run 008 is that of global routing, which
-detailed routing cleared. Run 002 was not committed: its outline setting was
+extraction, as do the sign-off rows of run 011; the top's overflow there is
+that of its global route, which detailed routing cleared. The overflow of
+run 008 is that of global routing, which detailed routing cleared too. Run 002 was not committed: its outline setting was
 changed before the commit of run 003.

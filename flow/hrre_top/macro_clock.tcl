@@ -44,10 +44,10 @@ if {$macro_clock_step eq "free"} {
 # ---------------------------------------------------------------- build
 # Each tile's two macros get a branch from the net that clocks the tile: a
 # head buffer in the middle channel below the macro column and one leaf
-# buffer beside each macro's clock pins. The branch's delay is the tile's
-# own insertion delay to its line-buffer registers less the planned offset,
-# so the offset holds by construction in every tile and the tile's own
-# clock arrival moves it with the tile.
+# buffer beside each macro's clock pins. The offset is the tile's own
+# insertion delay to its line-buffer registers less the branch's delay, so
+# the tile's clock arrival moves the macros with it. The head is built as a
+# BUFx2 and sized again on extracted parasitics in the repair round.
 set head_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_$branch_vt]
 set leaf_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_$branch_vt]
 set branch_insts {}

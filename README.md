@@ -13,40 +13,49 @@ reduction network.
 
 ![Routed top level](runs/top_routed.png)
 
-Both levels are signed off: `make signoff` from a clean checkout of commit
-b9517bb rebuilt both levels to GDS, gave SIGNOFF PASS at the tile
-(26 checks) and at the top (30 checks), and passed the project's own checks.
-`signoff/pending` lists what is still open, among them the macro clock
-offset, which is short of the plan. RTL freeze is declared at commit
-3ee8a74: a later RTL change needs a reason from a report, a review finding
-or a failing test, stated in its commit.
+This is release 1.0. Both levels are signed off: the sign-off command gave
+SIGNOFF PASS at the tile and at the top on the layout of commit ccdacee
+(run 011), and the project's own checks passed on it. `signoff/pending`
+lists what stays open. RTL freeze was declared at commit 3ee8a74, and the
+RTL has not changed since.
 
 ## Targets and results
 
 Each figure names the commit and run that produced it. The runs are in
 [runs/runs.rst](runs/runs.rst). Timing figures are sign-off's, on extracted
-parasitics with 5% OCV and the specified uncertainty.
+parasitics with 5% OCV and the specified uncertainty. Figures that rest on
+the line-buffer macro's typical-only view, or on its missing GDS, are
+estimates and marked (e).
 
 | target | specification | measured | status | commit, run |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | closed | 3cc2d61, run 009 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closed | 8548192, run 010 |
-| core clock, tile, SS 0.63 V 100 C | 709 ps | setup +25.6 ps, hold +11.4 ps | met | 3cc2d61, run 009 |
-| core clock, top | 709 ps | setup +19.0 ps, hold +11.2 ps | met | 8548192, run 010 |
-| flat timing across both levels | 709 ps, both modes, SS and FF | func +0.6 ps at SS, hold +11.4 ps at FF | met | f01ec8c, run 008 |
-| throughput, workload run | 1.0 pixel per cycle | 1.0000 | met | 018c7d9, bench |
-| latency | at most 28 cycles | 23 in every run | met | 018c7d9, bench |
-| tile cells (estimate 24,000, limit 48,000) | TAPS 3 to 5, nearest 24,000 | 13,587 logic cells at TAPS 5 | within limit | 21ca1a6, run 001 |
-| top cells (estimate 38,000, limit 76,000) | nearest 38,000 | 24,340 logic cells | within limit | 21ca1a6, run 001 |
-| tile outline and utilization | about 1:2, 70% | 40.55 x 80.19 um, 70.6% placed | met | f565cac, run 003 |
-| top outline | about 2.5:1, channels at most 12 um | 444.96 x 177.93 um, 2.50:1, 8.0 um channels | met | e191494, run 004 |
-| SLVT share | at most 25% per level | 0% at both levels | met | f01ec8c, run 008 |
-| scan chains | 2 per tile, 4 at the top, within 10% | 1,021 and 1,022; 690 to 691 | met, shifted in simulation | 1bdc4cf |
-| static IR drop | 3% per rail, tile 0.75%, top 2.25% | tile 0.24%, top 2.19%, sum 2.38% | met | 8548192, runs 009 and 010 |
-| clock slew at TT | at most 60 ps | tile 27.6 ps, top 33.2 ps | met | run 009, run 008 |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 14, tile 28 and 17 | met | 018c7d9, run 005 |
-| coverage | 90% of lines and branches | passes at both levels | met | run 009 |
-| macro clock ahead of the tile's line-buffer registers | about 50 ps | 2 to 24 ps at FF, hold met by buffers | open | f01ec8c, run 008 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | closed | ccdacee, run 011 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | closed | ccdacee, run 011 |
+| core clock, tile, SS 0.63 V 100 C | 709 ps | setup +11.8 ps, hold +10.5 ps | met | ccdacee, run 011 |
+| core clock, top | 709 ps | setup +6.1 ps, hold +12.2 ps (e) | met | ccdacee, run 011 |
+| scan shift, top | 5.0 ns | setup +3.63 ns, hold +12.2 ps | met | ccdacee, run 011 |
+| flat timing across both levels | 709 ps, both modes, SS and FF | func +1.2 ps at SS, hold +10.6 ps at FF, on the flow's extraction (e) | met | ccdacee, run 012 |
+| tile budgets no kinder than flat timing | each boundary class | tile alone 38 to 64 ps stricter in setup, 19 to 38 ps in hold | met | ccdacee, run 012 |
+| macro clock ahead of the tile's line-buffer registers | 35 to 65 ps at SS and FF | 45.6 to 49.4 ps at SS, 38.9 to 41.7 ps at FF (e) | met | ccdacee, run 011 |
+| line-buffer nets with a hold buffer at the top | at most 10% | 70 of 2,880 (2.4%) | met | ccdacee, run 011 |
+| throughput, workload run | 1.0 pixel per cycle | 1.0000 | met | ccdacee, run 011 |
+| latency | at most 28 cycles | 23 in every run | met | ccdacee, run 011 |
+| tile outline | about 1:2, 70%, at most 3,300 um2 | 40.554 x 80.190 um (3,252 um2), 67.5% of the scan netlist | met | ccdacee, run 011 |
+| top outline | about 2.5:1, channels at most 12 um, at most 81,000 um2 | 444.96 x 177.93 um (79,172 um2), 2.50:1, 8.0 um channels | met | ccdacee, run 011 |
+| cells, requirements' estimate about 330,000 placed | TAPS 3 to 5 | 233,305 placed without fill and taps at TAPS 5 (tile 16,349, top 37,117) | recorded | ccdacee, run 013 |
+| SLVT share | at most 25% per level | 0% at both levels | met | ccdacee, run 011 |
+| scan chains | 2 per tile, 4 at the top, within 10% | 1,021 and 1,022; 690 to 691; shifted in simulation | met | ccdacee, run 011 |
+| static IR drop | 3% per rail, tile 0.75%, top 2.25% | tile 0.28%, top 2.18%, sum 2.41% VDD and 1.70% VSS (e) | met | ccdacee, run 011 |
+| clock slew at TT | at most 60 ps | tile 23.2 ps, top 22.6 ps at registers; 48.3 ps at the macros (e) | met | ccdacee, run 011 |
+| power on the workload | 3 mW a macro | 345.0 mW with 10.7 mW a macro; top's own cells 13.1 mW (e) | open, see pending | ccdacee, run 013 |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 14, tile 30 and 20 | met, 7 survivors listed | ccdacee, run 011 |
+| coverage | 90% of lines and branches | passes at both levels | met | ccdacee, run 011 |
+| hand-off views read back | views match the layout | LEF and GDS agree; views within 1.4 ps (tile) and 2.8 ps (top) of the netlists | met | ccdacee, run 014 |
+
+Open items, with their figures and causes, are in `signoff/pending`: the
+top's seven mutant survivors, which change one placed tile and show only at
+that tile's ports; two limits of the model and the bench; and the locked
+limits' count of 10.7 mW a macro against the specified 3 mW.
 
 ## Repository
 
@@ -86,7 +95,10 @@ through every chain and the four-state simulation after reset. `.ci/run`
 installs what it needs and calls it.
 
 `make signoff` rebuilds both levels, runs the sign-off command on the tile
-and then the top, and runs the project's own checks. `make handoff`
-collects each level's GDS, netlist, parasitics, LEF abstract, SS, TT and FF
-timing views, constraints and pin order under `build/handoff/`. A stage
-reruns only when the content of its inputs changes.
+and then the top, and runs the project's own checks. `make handoff` writes,
+for each level under `build/handoff/LEVEL/`, the GDS, the netlist with and
+without fill and tap cells, SPEF, the LEF abstract, Liberty views at SS, TT
+and FF holding both modes' arcs, a stand-alone SDC of each mode and corner,
+the pin order and a read-back report. [doc/integration.rst](doc/integration.rst)
+describes them for chip integration. A stage reruns only when the content of
+its inputs changes.
