@@ -265,6 +265,13 @@ port has 1.0 ns of delay, and the line-buffer ports keep their minimums,
 because shifting moves the macro inputs too. The tile load on ``term_*`` is
 10 fF, about 60 um of wire to the first repeater.
 
+The top reads the tile as one timing view a corner, written from the routed
+tile without driving cells and without the ``scan_en`` case analysis, so
+that each view holds the arcs of both modes. The 5% OCV derate applies
+once: the view's delay arcs are written at nominal delay and take the top's
+derate like any cell's, and its setup and hold arcs are written with the
+tile's own derate, which the top does not apply to checks.
+
 9 Floorplan
 ===========
 

@@ -34,6 +34,8 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 012    ccdacee  both   flat timing       +1.2      0         +10.6      --        --     --          012_hierarchy_margins.rst
 013    ccdacee  both   power, size       --        --        --         --        --     --          013_power_and_size.rst
 014    ccdacee  both   hand-off views    --        --        --         --        --     --          014_handoff.rst
+015    1ba4bad  tile   sign-off PASS     +11.8     0         +10.5      0         0      2,385 um2   015_release.rst
+015    1ba4bad  top    sign-off PASS     +6.1      0         +12.2      1         0      4,555 um2   015_release.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 The cell area of the top in runs 004 to 008 includes the twelve tiles and

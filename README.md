@@ -13,11 +13,14 @@ reduction network.
 
 ![Routed top level](runs/top_routed.png)
 
-This is release 1.0. Both levels are signed off: the sign-off command gave
-SIGNOFF PASS at the tile and at the top on the layout of commit ccdacee
-(run 011), and the project's own checks passed on it. `signoff/pending`
-lists what stays open. RTL freeze was declared at commit 3ee8a74, and the
-RTL has not changed since.
+Release 1.0 is commit 1ba4bad. Both levels are signed off: `make signoff`
+from a clean checkout of that commit, with `build/` empty, rebuilt both
+levels to GDS, gave SIGNOFF PASS at the tile (27 checks) and at the top (30
+checks), and passed the project's own checks, and `make handoff` then wrote
+and read back every view (run 015). Its figures equal those of run 011 to
+the last digit. Later commits change only documents and run records.
+`signoff/pending` lists what stays open. RTL freeze was declared at commit
+3ee8a74, and the RTL has not changed since.
 
 ## Targets and results
 
@@ -29,8 +32,8 @@ estimates and marked (e).
 
 | target | specification | measured | status | commit, run |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | closed | ccdacee, run 011 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | closed | ccdacee, run 011 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | closed | 1ba4bad, run 015 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closed | 1ba4bad, run 015 |
 | core clock, tile, SS 0.63 V 100 C | 709 ps | setup +11.8 ps, hold +10.5 ps | met | ccdacee, run 011 |
 | core clock, top | 709 ps | setup +6.1 ps, hold +12.2 ps (e) | met | ccdacee, run 011 |
 | scan shift, top | 5.0 ns | setup +3.63 ns, hold +12.2 ps | met | ccdacee, run 011 |
