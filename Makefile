@@ -262,6 +262,7 @@ picture-top: $(BUILD)/hrre_top/final.def
 # ============================================================================
 
 include tools/equivalence.mk tools/simulation.mk flow/flat.mk
+include eco/flare_offset/eco.mk
 
 PYTHON    ?= python3
 SIGNOFF    = signoff

@@ -17,6 +17,12 @@ active-low reset, ``rst_n``. Every input is registered at the port, so the
 outputs depend only on the beats and the reset seen at the ports. There is
 no backpressure, and the input is never refused except during reset.
 
+This datasheet describes revision 1.1, which adds a programmable flare
+offset to every output intensity (sections 5.1, 6.2 and 7). Release 1.0
+has no flare offset and treats target 0x22 as an unknown target. A stream
+that never writes target 0x22 gives the same outputs from both revisions
+in every cycle.
+
 The sizing parameter ``TAPS`` is 5 in this release. Figures below that depend
 on it are given for 5, with the general rule where it matters. The halo is
 ``H = (TAPS - 1) / 2 = 2``.
@@ -173,7 +179,7 @@ of ``out_valid``.
 ==========  ====================================================
 signal      value in a cycle with ``out_valid`` high
 ==========  ====================================================
-out_data    intensity of the pixel (section 6)
+out_data    output O of the pixel, its intensity plus the flare offset (section 6.2)
 out_sot     1 for pixel (H, H), else 0
 out_eol     1 for pixels (y, 127 - H), else 0
 ==========  ====================================================
@@ -216,10 +222,13 @@ target [13:8]     bank                          size   item i, payload bits
 0x10 + k (0-11)   column coefficients, term k   10     as above
 0x20              kernel weights                6      group i; [11:0] unsigned
 0x21              term-to-group assignment      12     term i; [2:0]
+0x22              flare offset F                1      [13:0] unsigned
 ================  ===========================  =====  =========================
 
 An assignment value of 0 to 5 adds the term into that group, and 6 or 7
-disables the term. Payload bits above those listed are ignored. The bank
+disables the term. Payload bits above those listed are ignored. Target
+0x22 exists from revision 1.1 on, and a release 1.0 renderer consumes and
+discards its packets. The bank
 size for coefficients is ``2 * TAPS``.
 
 Packets may be sent between tiles or in the middle of one, and pixels may
@@ -288,7 +297,8 @@ group sum S(g)             sum of C of the terms assigned to g                 0
                                                                                       I and Q
 squared magnitude M(g)     S_I^2 + S_Q^2                                       10     24-bit unsigned
 weighted term P(g)         M(g) * w(g)                                         13     20-bit unsigned
-intensity                  sum of P(g) over the six groups                     2      16-bit unsigned
+intensity I                sum of P(g) over the six groups                     2      16-bit unsigned
+output O                   I + F                                               0      16-bit unsigned
 =========================  ==================================================  =====  ================
 
 The complex products are ``(b_I R_I - b_Q R_Q)`` for the real part and
@@ -304,6 +314,12 @@ C = 32,640 and, with one term in a group of weight 2,048, an intensity of
 A group that no term is assigned to has S = 0. Its weight is still applied,
 and it adds 0.
 
+The flare offset F is added to the rounded and saturated intensity I, and
+the sum saturates, so ``out_data`` is min(I + F, 65,535). Every output pixel
+of one coverage tile takes the same F, the one in force for that tile by the
+rule of section 5.2. F adds nothing to a cycle without an output pixel, in
+which ``out_data`` stays 0.
+
 7 Reset
 =======
 
@@ -318,6 +334,7 @@ bank                          reset value
 row and column coefficients   0
 kernel weights                0
 assignment                    7 (disabled)
+flare offset                  0
 ============================  ============
 
 The minimum reset is 4 consecutive cycles of ``rst_n`` low. The top's logic
