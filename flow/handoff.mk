@@ -7,6 +7,13 @@ HANDOFF        = $(BUILD)/handoff
 HANDOFF_LEVELS = hrre_tile hrre_top
 HANDOFF_MODES  = func scan_shift
 
+# The hand-off constraints may depart from the mode's by at most this many
+# ps at any port, once the mode's common-path credit beyond the root of the
+# tree is taken out. What remains comes from the reference register's own
+# early-late spread and from writing each delay to 0.1 ps, about 0.3 ps,
+# while a budget resolved wrong is off by a whole ps or more.
+SDC_TOLERANCE  = 0.5
+
 # Fill, tap and decap cells have no function and stay out of the logical
 # netlist.
 PHYSICAL_CELLS = (FILLER[a-z0-9]*|TAPCELL|DECAP[a-z0-9]*)_ASAP7_75t_[A-Z]+
@@ -105,7 +112,22 @@ $(VIEW_CORNERS:%=$(HANDOFF)/$(1)/readback/%.txt): $(HANDOFF)/$(1)/readback/%.txt
 	  BOXES='$($(1)_BOXES)' $(PNR) flow/readback.tcl > $$(@D)/$$*.log 2>&1 \
 	  || { tail -n 30 $$(@D)/$$*.log; rm -f $$@; exit 1; }
 
-$(HANDOFF)/$(1)/$(1).readback.txt: $(VIEW_CORNERS:%=$(HANDOFF)/$(1)/readback/%.txt)
+# Both modes' hand-off constraints against the mode's own, at each corner.
+$(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(HANDOFF)/$(1)/readback/constraints.$(mode).%.txt)): \
+  $(HANDOFF)/$(1)/readback/constraints.%.txt: $(HANDOFF)/$(1)/$(1).%.sdc $(HANDOFF_MODES:%=constraints/$(1).%.sdc) \
+  $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
+  $(foreach block,$($(1)_BOXES),$(VIEW_CORNERS:%=$(HANDOFF)/$(block)/$(block)_%.lib) $(HANDOFF)/$(block)/$(block).lef) \
+  flow/sdc_compare.tcl flow/kit.tcl
+	@mkdir -p $$(@D)
+	@echo "$(1) constraints compared $$*"
+	@LEVEL=$(1) MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) HANDOFF_DIR=$(HANDOFF)/$(1) \
+	  MODE_SDC=constraints/$(1).$$(basename $$*).sdc TOLERANCE=$(SDC_TOLERANCE) REPORT=$$@ \
+	  THREADS=$(THREADS) VT='$(VT)' BOXES='$($(1)_BOXES)' \
+	  $(PNR) flow/sdc_compare.tcl > $$(@D)/constraints.$$*.log 2>&1 \
+	  || { tail -n 30 $$(@D)/constraints.$$*.log; rm -f $$@; exit 1; }
+
+$(HANDOFF)/$(1)/$(1).readback.txt: $(VIEW_CORNERS:%=$(HANDOFF)/$(1)/readback/%.txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(HANDOFF)/$(1)/readback/constraints.$(mode).%.txt))
 	awk 'FNR == 1 && NR > 1 { print "" } { print }' $$^ > $$@
 	@cat $$@
 endef
