@@ -12,6 +12,11 @@ hrre_top_DATABASE  = $(BUILD)/hrre_top/final.odb
 hrre_tile_NETLIST  = $(BUILD)/hrre_tile/final.v
 hrre_top_NETLIST   = $(BUILD)/hrre_top/final.v
 
+# The flare offset ECO's top is checked against the patched RTL.
+hrre_top_flare_DATABASE = $(BUILD)/hrre_top_flare/final.odb
+hrre_top_flare_NETLIST  = $(BUILD)/hrre_top_flare/final.v
+hrre_top_flare_TOP      = hrre_top
+
 $(STAMPS)/6_netlist.md5: FORCE
 	$(call stamp,$(BUILD)/$*/6_dplace.odb flow/write_netlist.tcl,)
 
@@ -23,6 +28,10 @@ EQCHECK_THREADS  = 4
 EQCHECK_BUDGET   = 1800
 hrre_tile_DESIGN = designs/hrre_tile.json
 hrre_top_DESIGN  = design.json
+hrre_top_flare_DESIGN = eco/flare_offset/design.json
+
+# Module name of a level
+level_top = $(or $($(1)_TOP),$(1))
 
 # RTL files in the order of the level's design description
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $($(1)_DESIGN))
@@ -35,14 +44,14 @@ empty :=
 space := $(empty) $(empty)
 
 # ---------------------------------------------------------------- targets
-.PHONY: equivalence eqcheck eqcheck-tile eqcheck-top
+.PHONY: equivalence eqcheck eqcheck-tile eqcheck-top eqcheck-top_flare
 
 equivalence: eqcheck
 
 eqcheck: eqcheck-tile eqcheck-top
 
 # A level without its database fails here, plainly.
-eqcheck-tile eqcheck-top: eqcheck-%:
+eqcheck-tile eqcheck-top eqcheck-top_flare: eqcheck-%:
 	@test -f $(hrre_$*_DATABASE) || { echo "eqcheck-$*: $(hrre_$*_DATABASE) is missing, so hrre_$* has no netlist to check"; exit 1; }
 	@$(MAKE) --no-print-directory $(BUILD)/hrre_$*/eqcheck/pass
 
@@ -53,7 +62,7 @@ $(EQCHECK_DIR)/setup.md5: FORCE
 	$(call stamp,$($*_DESIGN) $(call design_files,$*) tools/equivalence.mk tools/eqcheck/job.yaml tools/eqcheck/drop_ports.py,$(VT) $($*_BOXES))
 
 $(EQCHECK_DIR)/job.yaml: $(EQCHECK_DIR)/setup.md5
-	@sed -e 's|@TOP@|$*|' \
+	@sed -e 's|@TOP@|$(call level_top,$*)|' \
 	     -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBERTY),'$(lib)'))|" \
 	     -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET)|' \
 	     tools/eqcheck/job.yaml > $@
@@ -63,7 +72,7 @@ $(EQCHECK_DIR)/job.yaml: $(EQCHECK_DIR)/setup.md5
 $(EQCHECK_DIR)/inputs/ref.v: $(EQCHECK_DIR)/job.yaml
 	@mkdir -p $(@D)
 	@echo "$* eqcheck reference"
-	@$(GATESYN) ref --top $* $(addprefix --lib ,$(EQCHECK_LIBERTY)) $(addprefix --blackbox ,$($*_BOXES)) \
+	@$(GATESYN) ref --top $(call level_top,$*) $(addprefix --lib ,$(EQCHECK_LIBERTY)) $(addprefix --blackbox ,$($*_BOXES)) \
 	  --remove-port scan_out --findings $(BUILD)/$*/eqcheck/ref.findings -o $@ $(call design_files,$*) \
 	  > $(BUILD)/$*/eqcheck/ref.log 2>&1 || { tail -n 20 $(BUILD)/$*/eqcheck/ref.log; exit 1; }
 
@@ -71,6 +80,7 @@ $(EQCHECK_DIR)/inputs/ref.v: $(EQCHECK_DIR)/job.yaml
 # on the command line is never mistaken for the last one checked.
 $(BUILD)/hrre_tile/eqcheck/netlist.md5: $(hrre_tile_NETLIST)
 $(BUILD)/hrre_top/eqcheck/netlist.md5:  $(hrre_top_NETLIST)
+$(BUILD)/hrre_top_flare/eqcheck/netlist.md5: $(hrre_top_flare_NETLIST)
 $(EQCHECK_DIR)/netlist.md5: FORCE
 	$(call stamp,$($*_NETLIST),)
 
