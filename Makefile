@@ -303,7 +303,37 @@ flow-gate: flow-ci
 	$(PYTHON) scripts/flow_gate.py signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/7_report.rpt) \
 	  $(foreach level,$(ROUTED_LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
 
-ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim
+ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim \
+    flare-ci
+
+# ---------------------------------------------------------------- flare offset ECO
+# The ECO runs on the released top: the patched model's tests, its bench,
+# coverage and mutants, its layout stages, its early check, its frozen
+# table against the stage reports, the flow gate and its equivalence.
+FLARE_SIGNOFF = signoff/hrre_top_flare.toml
+FLARE_FLOORPLAN_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                       $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(BUILD)/hrre_tile/views/hrre_tile.lef
+
+.PHONY: flare-ci flare-bench-ci flare-early-ci flare-frozen-check flare-flow-gate flare-floorplan-check
+
+flare-bench-ci: flare-src
+	cd $(FLARE_SRC) && $(PYTHON) -m pytest -q tests/model_test.py
+	$(SIGNOFF) run $(FLARE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hrre_top_flare.bench
+
+flare-early-ci: flare-gds
+	$(SIGNOFF) run $(FLARE_SIGNOFF) --early $(FLARE)/final.def --out $(CI_OUT)/hrre_top_flare.early
+
+flare-frozen-check: flare-gds
+	$(PYTHON) scripts/eco_frozen.py $(FLARE)/reports signoff/hrre_top_flare.frozen.toml --check
+
+flare-flow-gate: flare-gds
+	$(PYTHON) scripts/flow_gate.py signoff/pending $(FLARE)/reports/8_final.rpt
+
+flare-floorplan-check: flare-gds
+	$(PYTHON) scripts/check_floorplan.py top $(FLARE)/final.def --lef $(FLARE_FLOORPLAN_LEFS) \
+	  --settings flow/hrre_top/config.mk
+
+flare-ci: flare-bench-ci flare-gds flare-early-ci flare-frozen-check flare-flow-gate flare-floorplan-check eqcheck-top_flare
 
 # ============================================================================
 # Sign-off of both levels
@@ -314,15 +344,32 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: signoff ir-sum
 
 # The tile first, since the top's levels check reads the tile's verdict.
-signoff: flow-ci
+# The flare offset ECO's top is signed off after the released top, and the
+# project's own checks run on both tops.
+signoff: flow-ci flare-gds
 	$(SIGNOFF) run signoff/hrre_tile.toml; tile=$$?; \
 	$(SIGNOFF) run signoff/hrre_top.toml; top=$$?; \
+	$(SIGNOFF) run $(FLARE_SIGNOFF); flare=$$?; \
 	$(MAKE) --no-print-directory ir-sum floorplan-check flat-timing scan-shift-sim four-state-sim || exit 1; \
-	test $$tile -eq 0 -a $$top -eq 0
+	$(MAKE) --no-print-directory flare-checks || exit 1; \
+	test $$tile -eq 0 -a $$top -eq 0 -a $$flare -eq 0
 
 # Static drops of the two levels add per rail.
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/hrre_tile/report.json $(SIGNOFF_OUT)/hrre_top/report.json
+
+# The own checks of the ECO's top: the drops with the tile's, the floorplan,
+# flat timing with the released tile, scan shift through every chain, and
+# the four-state start of the patched RTL and of the ECO's netlist.
+FLARE_OWN = $(MAKE) --no-print-directory hrre_top_NETLIST=$(FLARE)/final.v hrre_top_SPEF=$(FLARE)/final.spef \
+  hrre_top_DATABASE=$(FLARE)/final.odb FLAT=$(BUILD)/flat_flare SIM_DIR=$(BUILD)/sim_flare \
+  SIM_TOP_NETLIST=$(FLARE)/final.v FOUR_STATE_RTL='$(FLARE_RTL)'
+
+.PHONY: flare-checks
+flare-checks: flare-gds
+	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/hrre_tile/report.json $(SIGNOFF_OUT)/hrre_top_flare/report.json
+	$(MAKE) --no-print-directory flare-floorplan-check flare-frozen-check
+	$(FLARE_OWN) flat-timing scan-shift-sim-top four-state-sim
 
 # ============================================================================
 # Hand-off views

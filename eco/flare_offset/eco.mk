@@ -50,7 +50,7 @@ $(FLARE_SRC)/patched.md5: $(FLARE)/stamps/src.md5
 # bound on the flare sum, and only the cones of the new and changed
 # registers are taken from it.
 $(FLARE)/stamps/1_synth.md5: $(BUILD)/%/stamps/1_synth.md5: $(FLARE_SRC)/patched.md5 FORCE
-	$(call stamp,$(FLARE_SRC)/patched.md5 flow/kit.tcl $(SYNTH_SCRIPT) $(hrre_top_SDC) $(FLARE_SCRIPTS)/synth.sdc,$(VT) $(hrre_top_BOXES) $(SYNTH_EFFORT))
+	$(call stamp,$(FLARE_RTL) flow/kit.tcl $(SYNTH_SCRIPT) $(hrre_top_SDC) $(FLARE_SCRIPTS)/synth.sdc,$(VT) $(hrre_top_BOXES) $(SYNTH_EFFORT))
 
 $(FLARE)/1_synth.v: $(BUILD)/%/1_synth.v: $(FLARE)/stamps/1_synth.md5
 	cat $(hrre_top_SDC) $(FLARE_SCRIPTS)/synth.sdc > $(FLARE)/synth.sdc
