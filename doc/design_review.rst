@@ -51,3 +51,26 @@ R9    the cell limits are twice the estimates         high as   no change: the c
                                                       raised    estimates, the limit is a ceiling, and the size is  recorded for each ``TAPS`` setting
                                                                 steered by ``TAPS``
 ====  ==============================================  ========  ==================================================  ==========================================
+
+2 Revision 1.1
+==============
+
+The flare offset ECO was reviewed the same way against the requirements and
+the plan of the change. The findings and their fixes are listed below.
+
+====  ==============================================  ========  ==================================================  ==========================================
+id    failing case                                    severity  fix or reason for none                              covered by
+====  ==============================================  ========  ==================================================  ==========================================
+R10   copying only the new registers' cones left out  high      each new gate is copied with its enable cone, only  equivalence of the ECO's netlist to the
+      their clock gates, so the shadow loaded the               the gate joins a leaf of the released tree, the     patched RTL (``make eqcheck-top_flare``),
+      parser's write data in every cycle and a                  flops hang on it, and the hold from its insertion   gate-level runs of the ECO's sign-off, and
+      weight packet just before a start-of-tile set             delay is repaired (specification, section 13.2)     the release cases on revision 1.1
+      F to that weight
+R11   removing and restoring all fill renamed every   medium    fill is taken out of windows around the new cells   the frozen check of the ECO's sign-off and
+      filler of the top, so the frozen placement                only and put back there under its own prefix, and   its ``cells_added`` and ``cells_removed``
+      check and the cell bounds failed                          the goals count logic cells apart from fill         goals
+R12   a design that loads the active copy from the    low       the bench runs back-to-back tiles with the last     bench run ``flare`` and the mutant check of
+      shadow passed every planned run, since a                  word of a 0x22 packet on the beat before a          the ECO's sign-off
+      randomly placed word falls in the 20 cycles               start-of-tile pixel and with its data word on the
+      that tell them apart about 20 times in 16,384             beat after one
+====  ==============================================  ========  ==================================================  ==========================================

@@ -486,7 +486,87 @@ own, fed what the top sends tile 0 and served by a line buffer of its own.
 In every run it checks that tile's ``term_valid`` and its line-buffer reads
 and writes, cycle by cycle, against section 8 of the interface datasheet.
 
-13 Risks
+13 Revision 1.1: flare offset
+=============================
+
+13.1 Change
+-----------
+
+Revision 1.1 adds the flare offset F of the interface datasheet, sections
+5.1 and 6.2, to the released top. The tile, the macros, the ports, the pin
+order and the latency of 23 cycles are those of release 1.0. The new and
+changed registers are listed below.
+
+==================================  =====  ========================================================
+register                            bits   function
+==================================  =====  ========================================================
+``u_cfg_regs.flare_shadow``         14     written by item 0 of target 0x22, own gate on the write
+``u_cfg_regs.flare_next``           14     loaded from the shadow by the start-of-tile pixel at the
+                                           parser's write stage, own gate
+``u_reduce.stage_start[21:17]``     5      start-of-tile marker carried on from stage 16 to 21
+``u_out_format.flare_active``       14     loaded from next as the marker reaches stage 21, in the
+                                           edge that takes that pixel into the format register
+``u_out_format.out_data``           16     changed: min(format_data + flare_active, 65,535) with a
+                                           pixel, else 0
+==================================  =====  ========================================================
+
+The shadow and next copies stand beside the kernel weights in the centre
+column, and the active copy, the sum and the saturation in the output
+formatter, where the port register had hundreds of ps of slack. The next
+copy's gate has the same enable as the other next copies, but a gate of its
+own, so that the change adds no sink to the released gate's branch.
+
+The path from the next copy to the active copy runs about 230 um from the
+centre to the east strip. It is timed single-cycle in both modes with no
+exception, like the assignment's, although the next copy holds its value
+for a whole coverage tile.
+
+13.2 ECO method
+---------------
+
+The change is made on the released top's final database, and ``make``
+still builds release 1.0 exactly. ``eco/flare_offset/flare_offset.patch``
+changes a copy of the RTL, model, cases and testbench, and the stages below
+build the ECO from it.
+
+===============  ==========================================================================
+stage            action
+===============  ==========================================================================
+synthesis        the patched RTL with the released settings, plus a bound of 450 ps on the
+                 flare sum that binds synthesis alone, since the active copy launches from
+                 a gate hung on a leaf, about 110 ps after the port registers
+cones            ``scripts/eco_cones.py`` traces the fan-in of every new register and gate
+                 and of ``out_data`` back to registers, ports and block pins, which the
+                 released netlist has under the same names
+import           the cones are built into the released database, new flops as their scan
+                 twins; the cells that drove only the old ``out_data`` inputs are swept
+trial place      with all fill taken out, the legalizer places each new cell near the mean
+                 of its nets and its module's released registers, away from released wires
+place            fill is taken out of a window around each trial place only, every released
+                 cell is locked, and the new cells are legalized there
+clock            each new gate and each new ungated flop joins the nearest leaf that clocks
+                 registers and no released gate, so that no released gate's branch moves
+scan             each new bank joins the chain at the nearest released flop, and the chains
+                 must stay within 10% of each other
+route            the nets with a pin on a new cell, or that lost one, are routed again
+repair           setup and hold of the new logic on extracted parasitics, with every
+                 released cell and net under dont_touch; repair cells open windows of their
+                 own
+final            window fill under the prefix ``eco_flare_fill_``, final database, netlist,
+                 parasitics and GDS
+===============  ==========================================================================
+
+The sign-off configuration ``signoff/hrre_top_flare.toml`` takes the locked
+limits of the top and a frozen table whose start is the released top's
+final layout. It keeps the ports, pins, pin order, outline, placement and
+clock tree, and excepts the released logic cells that the import stage
+removes and the new registers and clock gates. The sign-off's frozen check
+counts neither fill nor added logic cells as a placement change, so the
+windows' fill is listed in the ECO's stage reports. Its goals bound the
+cells added to 400 and removed to 40, allow no released cell to move, and
+hold the latency at 23.
+
+14 Risks
 ========
 
 The risks named in the requirements are met as listed below.
