@@ -327,7 +327,7 @@ flare-frozen-check: flare-gds
 	$(PYTHON) scripts/eco_frozen.py $(FLARE)/reports signoff/hrre_top_flare.frozen.toml --check
 
 flare-flow-gate: flare-gds
-	$(PYTHON) scripts/flow_gate.py signoff/pending $(FLARE)/reports/8_final.rpt
+	$(PYTHON) scripts/flow_gate.py signoff/pending $(FLARE)/reports/8_integrity.rpt $(FLARE)/reports/8_final.rpt
 
 flare-floorplan-check: flare-gds
 	$(PYTHON) scripts/check_floorplan.py top $(FLARE)/final.def --lef $(FLARE_FLOORPLAN_LEFS) \

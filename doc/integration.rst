@@ -251,9 +251,13 @@ top met setup by +3.63 ns at SS (run 011).
 9 Hand-off views
 ================
 
-``make handoff`` writes the views of each level from its final database
-into ``build/handoff/LEVEL/``. They are listed below for the top, with the
-mode and corner that each holds. The tile's views have the same form.
+``make handoff`` writes the views of release 1.1 into
+``build/handoff/LEVEL/``: the tile of release 1.0 and the top after the
+flare offset ECO, which keeps the cell name, ports, pins, pin order and
+abstract of release 1.0. ``make handoff-1.0`` writes the views of release
+1.0 into ``build/handoff_1.0/LEVEL/``. They are listed below for the top,
+with the mode and corner that each holds. The tile's views have the same
+form.
 
 ==============================  ===============================  =========  =========
 file                            contents                         modes      corners

@@ -36,7 +36,12 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 014    ccdacee  both   hand-off views    --        --        --         --        --     --          014_handoff.rst
 015    1ba4bad  tile   sign-off PASS     +11.8     0         +10.5      0         0      2,385 um2   015_release.rst
 015    1ba4bad  top    sign-off PASS     +6.1      0         +12.2      1         0      4,555 um2   015_release.rst
+016    2775644  ECO    GDS               +0.9      0         +13.1      --        0      4,594 um2   016_flare_eco.rst
+016    2775644  ECO    sign-off PASS     +5.7      0         +12.6      --        0      4,594 um2   016_flare_eco.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
+
+Run 016 is the flare offset ECO of revision 1.1 on the released top
+(level ``hrre_top_flare``); its GDS row gives the flow's extraction.
 
 The cell area of the top in runs 004 to 008 includes the twelve tiles and
 24 macros that it places as blocks; sign-off's figure in run 009 counts the

@@ -27,3 +27,17 @@ hrre_top,setup_slack_ns,0.00612
 hrre_top,synth_cells,24344
 hrre_top,timed_endpoints,18068
 hrre_top,wire_length_um,251708
+hrre_top_flare,bench_latency_max_cycles,23
+hrre_top_flare,bench_pixels_per_cycle,1
+hrre_top_flare,cell_area_um2,4593.94
+hrre_top_flare,core_area_um2,78500.2
+hrre_top_flare,die_area_um2,79171.7
+hrre_top_flare,excepted_endpoints,0
+hrre_top_flare,exceptions,2
+hrre_top_flare,hold_slack_ns,0.012587
+hrre_top_flare,period_ns,0.709
+hrre_top_flare,power_mw,345.047
+hrre_top_flare,setup_slack_ns,0.005749
+hrre_top_flare,synth_cells,24119
+hrre_top_flare,timed_endpoints,18262
+hrre_top_flare,wire_length_um,260917

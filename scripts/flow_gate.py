@@ -77,8 +77,10 @@ def main():
     keys = pending_keys(sys.argv[1])
     failures = 0
     # A routed level's slack is judged on its final report, since the clock
-    # tree and the repairs after placement move it.
-    routed = {Path(report).parts[-3] for report in sys.argv[2:] if Path(report).name.startswith("11_final")}
+    # tree and the repairs after placement move it. A final report is one
+    # that counts the router's check violations.
+    finals = {report for report in sys.argv[2:] if "check violations" in read_figures(report)}
+    routed = {Path(report).parts[-3] for report in finals}
     for report in sys.argv[2:]:
         level = Path(report).parts[-3]
         figures = read_figures(report)
@@ -86,7 +88,7 @@ def main():
             count = unmatched_constraints(report)
             if count is not None:
                 figures["unmatched constraints"] = count
-        rules = ROUTED_RULES if Path(report).name.startswith("11_final") else RULES
+        rules = ROUTED_RULES if report in finals else RULES
         for figure, failing, item in rules:
             if rules is RULES and level in routed and item.startswith("slack"):
                 continue

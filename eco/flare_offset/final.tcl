@@ -40,6 +40,30 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 
+# ---------------------------------------------------------------- integrity
+# The figures of the placed report, each zero on a clean layout, for the
+# flow gate.
+check_setup -verbose -unconstrained_endpoints > $reports/8_unconstrained.rpt
+set unconstrained 0
+set channel [open $reports/8_unconstrained.rpt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s+\S+} $line]} { incr unconstrained }
+}
+close $channel
+set placement_violations [expr {[catch {check_placement -verbose -report_file_name $reports/8_placement.rpt}] ? 1 : 0}]
+set unconnected_supply 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} { incr unconnected_supply }
+  }
+}
+set channel [open $reports/8_integrity.rpt w]
+foreach {label value} [list "unconstrained endpoints" $unconstrained \
+    "placement violations" $placement_violations "unconnected supply pins" $unconnected_supply] {
+  puts $channel [format "%-24s %s" $label $value]
+}
+close $channel
+
 # ---------------------------------------------------------------- final views
 write_db      $build/final.odb
 write_def     $build/final.def
