@@ -44,9 +44,12 @@ empty :=
 space := $(empty) $(empty)
 
 # ---------------------------------------------------------------- targets
-.PHONY: equivalence eqcheck eqcheck-tile eqcheck-top eqcheck-top_flare
+.PHONY: equivalence equivalence-flare eqcheck eqcheck-tile eqcheck-top eqcheck-top_flare
 
 equivalence: eqcheck
+
+# The flare offset ECO's top against the patched RTL
+equivalence-flare: eqcheck-top_flare
 
 eqcheck: eqcheck-tile eqcheck-top
 
