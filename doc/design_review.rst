@@ -62,7 +62,7 @@ the plan of the change. The findings and their fixes are listed below.
 id    failing case                                    severity  fix or reason for none                              covered by
 ====  ==============================================  ========  ==================================================  ==========================================
 R10   copying only the new registers' cones left out  high      each new gate is copied with its enable cone, only  equivalence of the ECO's netlist to the
-      their clock gates, so the shadow loaded the               the gate joins a leaf of the released tree, the     patched RTL (``make eqcheck-top_flare``),
+      their clock gates, so the shadow loaded the               the gate joins a leaf of the released tree, the     patched RTL (``make equivalence-flare``),
       parser's write data in every cycle and a                  flops hang on it, and the hold from its insertion   gate-level runs of the ECO's sign-off, and
       weight packet just before a start-of-tile set             delay is repaired (specification, section 13.2)     the release cases on revision 1.1
       F to that weight

@@ -16,9 +16,11 @@ die-to-database inspection ASIC, hardened on ASAP7 at 709 ps. It takes one
 intensity per interior pixel on its east edge, with no backpressure. It is
 delivered as one hard block that contains twelve placed copies of the
 hardened tile ``hrre_tile``, 24 line-buffer macros (``fakeregfile_128x64``),
-the input parser, the reduction network and the output formatter. Ports,
-stream encoding and arithmetic are given in the Hornero-RRE renderer
-interface datasheet. Every figure below names the run of the run table that
+the input parser, the reduction network and the output formatter. Release
+1.1 delivers revision 1.1, whose top adds a programmable flare offset to
+every intensity and keeps the cell name, ports, pin order, abstract and
+latency of release 1.0. Ports, stream encoding and arithmetic are given in
+the Hornero-RRE renderer interface datasheet. Every figure below names the run of the run table that
 produced it.
 
 2 Outline and pins

@@ -481,6 +481,15 @@ coverage tiles whose every output pixel arrived, matched the model and met
 the latency bound, divided by the input cycles from the first beat to the
 last, and ``FIGURE latency_max_cycles``.
 
+Revision 1.1 adds the run ``flare``, twelve short tiles that write F
+between and inside tiles, with the last word of a 0x22 packet on the beat
+before a start-of-tile pixel and its data word on the beat after one on
+back-to-back tiles, sums at and above 65,535, idle cycles with F set, a
+reset that clears F, and a 0x22 packet cut by a start-of-tile pixel. The
+case generator checks that each of these shows in the expected output.
+The release cases run unchanged on revision 1.1, and ``malformed``, which
+writes target 0x22 as an unknown target, takes new expected outputs.
+
 The bench may not reach inside the top, so it keeps a reference tile of its
 own, fed what the top sends tile 0 and served by a line buffer of its own.
 In every run it checks that tile's ``term_valid`` and its line-buffer reads
