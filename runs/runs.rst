@@ -38,6 +38,9 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 015    1ba4bad  top    sign-off PASS     +6.1      0         +12.2      1         0      4,555 um2   015_release.rst
 016    2775644  ECO    GDS               +0.9      0         +13.1      --        0      4,594 um2   016_flare_eco.rst
 016    2775644  ECO    sign-off PASS     +5.7      0         +12.6      --        0      4,594 um2   016_flare_eco.rst
+017    54f7fcd  tile   sign-off PASS     +11.8     0         +10.5      0         0      2,385 um2   017_release_1_1.rst
+017    54f7fcd  top    sign-off PASS     +6.1      0         +12.2      1         0      4,555 um2   017_release_1_1.rst
+017    54f7fcd  ECO    sign-off PASS     +5.7      0         +12.6      --        0      4,594 um2   017_release_1_1.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 Run 016 is the flare offset ECO of revision 1.1 on the released top

@@ -24,7 +24,8 @@ cone replaced, moved no released cell, and routed 445 nets again on M2 to
 M7 (run 016). `make signoff` and `make handoff` from a clean checkout of
 that commit, with `build/` empty, passed (run 017): SIGNOFF PASS at the
 tile, at the released top and at the ECO's top, the project's own checks on
-both tops, and the read-back of every view.
+both tops, and the read-back of every view. Later commits change documents,
+run records and the name of one make target.
 
 Release 1.0 is commit 1ba4bad (run 015), and `make` still rebuilds it
 exactly; `make handoff-1.0` writes its views. `signoff/pending` lists what
@@ -43,7 +44,7 @@ estimates and marked (e).
 |---|---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (clean checkout, no locked limits beside it); 28 with the lock check beside them | | closed | 54f7fcd, run 017 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (clean checkout) | | closed | 54f7fcd, run 017 |
-| ECO sign-off, frozen table and goals | SIGNOFF PASS | SIGNOFF PASS, 31 checks beside the locked limits with the record written; 31 in a clean checkout with the record compared | none | closed | 2775644, run 016; 54f7fcd, run 017 |
+| ECO sign-off, frozen table and goals | SIGNOFF PASS | SIGNOFF PASS, 31 checks in a clean checkout (record compared, lock not applicable); 31 beside the locked limits with the record written | none | closed | 54f7fcd, run 017; 2775644, run 016 |
 | ECO cells | logic added at most 400, removed at most 40, none moved | 308 added, 16 removed, 0 moved; fill: 5,063 removed and 3,742 added in the windows | none | met | 2775644, run 016 |
 | core clock, tile, SS 0.63 V 100 C | 709 ps | setup +11.8 ps, hold +10.5 ps | | met | ccdacee, run 011 |
 | core clock, top | 709 ps | setup +5.7 ps, hold +12.6 ps (e) | +6.1 ps, +12.2 ps | met | 2775644, run 016 |
