@@ -333,7 +333,7 @@ flare-floorplan-check: flare-gds
 	$(PYTHON) scripts/check_floorplan.py top $(FLARE)/final.def --lef $(FLARE_FLOORPLAN_LEFS) \
 	  --settings flow/hrre_top/config.mk
 
-flare-ci: flare-bench-ci flare-gds flare-early-ci flare-frozen-check flare-flow-gate flare-floorplan-check eqcheck-top_flare
+flare-ci: flare-bench-ci flare-gds flare-early-ci flare-frozen-check flare-flow-gate flare-floorplan-check equivalence-flare
 
 # ============================================================================
 # Sign-off of both levels
