@@ -36,6 +36,7 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source flow/summary.tcl
+source flow/repair.tcl
 
 # ---------------------------------------------------------------- level nets
 # A level may rebuild nets of its own ahead of the repairs.
@@ -46,7 +47,7 @@ estimate_parasitics -placement
 # Setup is repaired in functional mode. Hold repair then frees scan_en, so
 # that the shift paths into each scan input get their hold buffers too.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

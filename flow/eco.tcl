@@ -8,6 +8,7 @@ set clock_tree_built 1
 source flow/open.tcl
 set_propagated_clock [all_clocks]
 source flow/summary.tcl
+source flow/repair.tcl
 
 set block [ord::get_db_block]
 foreach corner $corners {
@@ -42,7 +43,7 @@ if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
 # scan_en free as in the stages before.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

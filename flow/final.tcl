@@ -15,9 +15,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------- fill
 # Plain fillers close every gap in the rows. Decap cells are left out, since
 # behind the router their metal can break the spacing to its wires. The RVT
-# buffers of the macros' clock branch take fillers of their own flavour.
+# buffers of the macros' clock branch and the repair's SLVT cells take
+# fillers of their own flavour.
 set fillers {}
-foreach vt [lsort -unique [list $primary $branch_vt]] {
+foreach vt [lsort -unique [concat $primary $branch_vt $repair_vts]] {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers

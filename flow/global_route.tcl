@@ -8,6 +8,7 @@ set clock_tree_built 1
 source flow/open.tcl
 set_propagated_clock [all_clocks]
 source flow/summary.tcl
+source flow/repair.tcl
 
 # ---------------------------------------------------------------- route
 # A quarter of each layer's tracks is kept back for pin access and vias.
@@ -26,7 +27,7 @@ set routed_hold  [worst_slack -min -corner ff]
 # repaired with scan_en free, as after the tree.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

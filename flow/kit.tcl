@@ -14,6 +14,10 @@ set vt_names  {L LVT R RVT SL SLVT}
 set vts       [expr {[info exists ::env(VT)] ? $::env(VT) : "L"}]
 set primary   [lindex $vts 0]
 
+# Flavours that only setup repair may choose, and only on failing paths.
+# Their libraries and abstracts are read with the others.
+set repair_vts [expr {[info exists ::env(REPAIR_VT)] ? $::env(REPAIR_VT) : {}}]
+
 # ---------------------------------------------------------------- corners
 set corner_tags {ss SS ff FF tt TT}
 
@@ -25,7 +29,7 @@ set branch_vt R
 proc cell_libs {corner} {
   set tag   [dict get $::corner_tags $corner]
   set files {}
-  foreach vt $::vts {
+  foreach vt [concat $::vts $::repair_vts] {
     set name [dict get $::vt_names $vt]
     lappend files \
       $::lib_dir/asap7sc7p5t_AO_${name}_${tag}_nldm_211120.lib.gz \
@@ -47,7 +51,7 @@ set macro_lib $lib_dir/fakeregfile_128x64.lib
 # ---------------------------------------------------------------- physical views
 set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
 set macro_lef $lef_dir/fakeregfile_128x64.lef
-set cell_lefs [lmap vt [lsort -unique [concat $vts $branch_vt]] { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set cell_lefs [lmap vt [lsort -unique [concat $vts $repair_vts $branch_vt]] { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 
 set site      asap7sc7p5t
 set tap_cell  TAPCELL_ASAP7_75t_$primary
@@ -60,5 +64,6 @@ set tie_low   [list TIELOx1_ASAP7_75t_$primary L]
 # only from the scan swap and the RTL.
 set dont_use_common {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG*}
 if {$branch_vt ni $vts} { lappend dont_use_common *_ASAP7_75t_$branch_vt }
+foreach vt $repair_vts { lappend dont_use_common *_ASAP7_75t_$vt }
 set dont_use_synth  [concat $dont_use_common SDF*]
 set dont_use_layout [concat $dont_use_common DFFHQN*]

@@ -9,7 +9,7 @@ import sys
 
 import pya
 
-level = os.environ["LEVEL"]
+level = os.environ.get("MODULE") or os.environ["LEVEL"]
 build = os.environ["BUILD_DIR"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 # The flavours of the flow, and RVT for the buffers of the macros' clock branch
@@ -32,9 +32,11 @@ macro_lef = os.path.join(platform, "lef", "fakeregfile_128x64.lef")
 
 # ---------------------------------------------------------------- block files
 # A hardened block brings the abstract and the GDS of its own final stage.
+# BLOCK_DIRS names the build folder of each block's level.
 block_dir = os.path.dirname(os.path.abspath(build))
-block_lefs = [os.path.join(block_dir, name, "views", f"{name}.lef") for name in blocks]
-block_gds = {name: os.path.join(block_dir, name, "final.gds") for name in blocks}
+block_dirs = os.environ.get("BLOCK_DIRS", "").split() or [os.path.join(block_dir, name) for name in blocks]
+block_lefs = [os.path.join(folder, "views", f"{name}.lef") for name, folder in zip(blocks, block_dirs)]
+block_gds = {name: os.path.join(folder, "final.gds") for name, folder in zip(blocks, block_dirs)}
 
 # ---------------------------------------------------------------- reader
 # The platform's technology holds the layer map. Its LEF paths count from the

@@ -139,13 +139,24 @@ proc cell_figures {} {
     }
   }
   set core [$block getCoreArea]
-  list \
+  set figures {}
+  if {[llength $::repair_vts]} {
+    set chosen 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+      foreach vt $::repair_vts {
+        if {[string match *_ASAP7_75t_$vt [[$inst getMaster] getName]]} { incr chosen }
+      }
+    }
+    set figures [list "repair flavour cells" [format "%d (%.1f%%)" $chosen [expr {100.0 * $chosen / max($cells, 1)}]]]
+  }
+  concat $figures [list \
     "cells"                  $cells \
     "buffers"                $buffers \
     "clock buffers"          $clock \
     "fill cells"             $fill \
     "cell area (um2)"        [format %.1f $area] \
-    "utilization (%)"        [format %.1f [expr {100.0 * $area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
+    "utilization (%)"        [format %.1f [expr {100.0 * $area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]]
 }
 
 # ---------------------------------------------------------------- summary

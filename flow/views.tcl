@@ -24,7 +24,7 @@ file mkdir $views
 if {$view eq "lef"} {
   # Every layer that the level routes or draws on is closed over the whole
   # die, so that the top crosses it on M6 and M7 only.
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$module.lef
 } else {
   if {$routed} {
     read_spef $source.spef
@@ -33,6 +33,6 @@ if {$view eq "lef"} {
   }
   report_worst_slack -max
   report_worst_slack -min
-  write_timing_model -corner $corners -library_name ${level}_$view -cell_name $level \
-    $views/${level}_$view.lib
+  write_timing_model -corner $corners -library_name ${module}_$view -cell_name $module \
+    $views/${module}_$view.lib
 }

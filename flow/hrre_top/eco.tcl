@@ -14,7 +14,7 @@ set offset_range {35.0 65.0}
 set head_cells   [lmap size {12f 6f 4 3 2} { string cat BUFx${size}_ASAP7_75t_$branch_vt }]
 
 set tile_delay [dict create]
-set channel [open $block_dir/hrre_tile/reports/line_buffer_clock.txt]
+set channel [open [lindex $block_dirs [lsearch $blocks hrre_tile]]/reports/line_buffer_clock.txt]
 foreach {corner delay} [read $channel] { dict set tile_delay $corner $delay }
 close $channel
 foreach corner {ss ff} {
