@@ -17,6 +17,12 @@ hrre_top_flare_DATABASE = $(BUILD)/hrre_top_flare/final.odb
 hrre_top_flare_NETLIST  = $(BUILD)/hrre_top_flare/final.v
 hrre_top_flare_TOP      = hrre_top
 
+# Both levels of grade 1600 are checked against the patched RTL too.
+hrre_tile_1600_DATABASE = $(BUILD)/hrre_tile_1600/final.odb
+hrre_tile_1600_NETLIST  = $(BUILD)/hrre_tile_1600/final.v
+hrre_top_1600_DATABASE  = $(BUILD)/hrre_top_1600/final.odb
+hrre_top_1600_NETLIST   = $(BUILD)/hrre_top_1600/final.v
+
 $(STAMPS)/6_netlist.md5: FORCE
 	$(call stamp,$(BUILD)/$*/6_dplace.odb flow/write_netlist.tcl,)
 
@@ -29,6 +35,8 @@ EQCHECK_BUDGET   = 1800
 hrre_tile_DESIGN = designs/hrre_tile.json
 hrre_top_DESIGN  = design.json
 hrre_top_flare_DESIGN = eco/flare_offset/design.json
+hrre_tile_1600_DESIGN = designs/hrre_tile_1600.json
+hrre_top_1600_DESIGN  = designs/hrre_top_1600.json
 
 # Module name of a level
 level_top = $(or $($(1)_TOP),$(1))
@@ -36,25 +44,31 @@ level_top = $(or $($(1)_TOP),$(1))
 # RTL files in the order of the level's design description
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $($(1)_DESIGN))
 
-# Slow-corner cells of every flavour in use, then the line-buffer macro
-EQCHECK_LIBERTY = $(shell echo 'source flow/kit.tcl; puts [concat [cell_libs ss] $$macro_lib]' | VT='$(VT)' tclsh)
+# Slow-corner cells of every flavour that the level uses, then the
+# line-buffer macro
+EQCHECK_LIBERTY = $(shell echo 'source flow/kit.tcl; puts [concat [cell_libs ss] $$macro_lib]' | \
+  VT='$(or $($*_VT),$(VT))' REPAIR_VT='$($*_REPAIR_VT)' tclsh)
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
 # ---------------------------------------------------------------- targets
-.PHONY: equivalence equivalence-flare eqcheck eqcheck-tile eqcheck-top eqcheck-top_flare
+.PHONY: equivalence equivalence-flare equivalence-1600 eqcheck eqcheck-tile eqcheck-top eqcheck-top_flare \
+        eqcheck-tile_1600 eqcheck-top_1600
 
 equivalence: eqcheck
 
 # The flare offset ECO's top against the patched RTL
 equivalence-flare: eqcheck-top_flare
 
+# Both levels of grade 1600 against the patched RTL
+equivalence-1600: eqcheck-tile_1600 eqcheck-top_1600
+
 eqcheck: eqcheck-tile eqcheck-top
 
 # A level without its database fails here, plainly.
-eqcheck-tile eqcheck-top eqcheck-top_flare: eqcheck-%:
+eqcheck-tile eqcheck-top eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600: eqcheck-%:
 	@test -f $(hrre_$*_DATABASE) || { echo "eqcheck-$*: $(hrre_$*_DATABASE) is missing, so hrre_$* has no netlist to check"; exit 1; }
 	@$(MAKE) --no-print-directory $(BUILD)/hrre_$*/eqcheck/pass
 
@@ -84,6 +98,8 @@ $(EQCHECK_DIR)/inputs/ref.v: $(EQCHECK_DIR)/job.yaml
 $(BUILD)/hrre_tile/eqcheck/netlist.md5: $(hrre_tile_NETLIST)
 $(BUILD)/hrre_top/eqcheck/netlist.md5:  $(hrre_top_NETLIST)
 $(BUILD)/hrre_top_flare/eqcheck/netlist.md5: $(hrre_top_flare_NETLIST)
+$(BUILD)/hrre_tile_1600/eqcheck/netlist.md5: $(hrre_tile_1600_NETLIST)
+$(BUILD)/hrre_top_1600/eqcheck/netlist.md5: $(hrre_top_1600_NETLIST)
 $(EQCHECK_DIR)/netlist.md5: FORCE
 	$(call stamp,$($*_NETLIST),)
 

@@ -21,7 +21,18 @@ SIM_TOP_NETLIST  = $(call last_netlist,hrre_top)
 # checks stay off, and the flops and latches start at X.
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELL_DIR  = $(SIM_DIR)/cells
-SIM_CELLS     = $(addprefix $(SIM_CELL_DIR)/,AO OA INVBUF SEQ SIMPLE empty INVBUF_R)
+SIM_CELLS     = $(addprefix $(SIM_CELL_DIR)/,AO OA INVBUF SEQ SIMPLE empty INVBUF_R) $(if $(SIM_SLVT),$(SIM_SL_CELLS))
+
+# Netlists of grade 1600 also hold SLVT cells, renamed from the same models.
+SIM_SLVT      =
+SIM_SL_CELLS  = $(addprefix $(SIM_CELL_DIR)/,AO_SL OA_SL INVBUF_SL SEQ_SL SIMPLE_SL)
+
+$(SIM_SL_CELLS): $(SIM_CELL_DIR)/%_SL: FORCE
+	@mkdir -p $(@D)
+	@kit=$$(ls $(SIM_KIT_CELLS)/asap7sc7p5t_$*_RVT_*.v 2>/dev/null | head -n 1); \
+	  test -n "$$kit" || { echo "no kit model for $* in $(SIM_KIT_CELLS)"; exit 1; }; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$kit > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SIM_CELL_DIR)/%: FORCE
 	@mkdir -p $(@D)

@@ -5,7 +5,7 @@
 
 source flow/kit.tcl
 
-set level   $::env(LEVEL)
+set level   [expr {[info exists ::env(MODULE)] && $::env(MODULE) ne "" ? $::env(MODULE) : $::env(LEVEL)}]
 set out_dir $::env(BUILD_DIR)
 set reports $out_dir/reports
 file mkdir $reports
