@@ -61,7 +61,7 @@ foreach pin [all_registers -clock_pins] {
 # ---------------------------------------------------------------- constraints
 # The port budgets count from the mean clock arrival, which the constraints
 # find from clock_tree_built and the parasitics read above.
-read_sdc constraints/hrre_top.$mode.sdc
+read_sdc $::env(TOP_SDC)
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -182,6 +182,82 @@ set setup_tns [format %.1f [total_negative_slack -max]]
 set hold_wns  [format %.1f [worst_slack -min]]
 set hold_tns  [format %.1f [total_negative_slack -min]]
 
+# ---------------------------------------------------------------- tile boundary
+# The top's share of each path across a tile pin, as the tile's constraints
+# would state it: an input's arrival and an output's required time at the
+# pin, counted from the mean clock arrival at that tile's own registers.
+# The tile's budgets are these figures with a margin.
+set period [get_property [lindex [all_clocks] 0] period]
+set uncertainty_setup 21.0
+set uncertainty_hold  8.0
+set tile_mean [dict create]
+foreach tile $tile_names {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string first "$tile/" [get_full_name $pin]] != 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} { lappend times $arrival }
+  }
+  if {![llength $times]} { error "flat timing: no clocked register in $tile" }
+  dict set tile_mean $tile [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc worst_of {pin property} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${property}_$edge]
+    if {$value ne "" && ![string match *INF $value]} { lappend values $value }
+  }
+  return $values
+}
+
+set boundary_file [open $reports/boundary.rpt w]
+puts $boundary_file [format "%-16s %-6s %10s %10s %6s  %s" group kind "max (ps)" "min (ps)" pins "worst pin"]
+foreach {group kind patterns} {
+    broadcast    input  {cov_* cfg_* rst_n}
+    scan_in      input  {scan_en scan_in*}
+    lb_rd_data   input  {lb_rd_data*}
+    lb_out       output {lb_rd_en lb_rd_addr* lb_wr_*}
+    term         output {term_*}
+    scan_out     output {scan_out*}} {
+  set high -1e9
+  set low  1e9
+  set count 0
+  set worst ""
+  foreach tile $tile_names {
+    set mean [dict get $tile_mean $tile]
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $tile/$pattern] {
+        set late  [worst_of $pin arrival_max]
+        set early [worst_of $pin arrival_min]
+        set slack_late  [get_property $pin slack_max]
+        set slack_early [get_property $pin slack_min]
+        if {![llength $late] || ![llength $early] || [string match *INF $slack_late] || [string match *INF $slack_early]} continue
+        incr count
+        if {$kind eq "input"} {
+          set max_value [expr {[tcl::mathfunc::max {*}$late] - $mean}]
+          set min_value [expr {[tcl::mathfunc::min {*}$early] - $mean}]
+        } else {
+          set max_value [expr {$period + $mean - $uncertainty_setup - ([tcl::mathfunc::max {*}$late] + $slack_late)}]
+          set min_value [expr {$mean + $uncertainty_hold - ([tcl::mathfunc::min {*}$early] - $slack_early)}]
+        }
+        if {$max_value > $high} {
+          set high $max_value
+          set worst [get_full_name $pin]
+        }
+        if {$min_value < $low} { set low $min_value }
+      }
+    }
+  }
+  if {$count} {
+    puts $boundary_file [format "%-16s %-6s %10.1f %10.1f %6d  %s" $group $kind $high $low $count $worst]
+  } else {
+    puts $boundary_file [format "%-16s %-6s %10s %10s %6d  %s" $group $kind - - 0 "no timed pin"]
+  }
+}
+close $boundary_file
+written $reports/boundary.rpt
+
 # ---------------------------------------------------------------- macro clock
 # Each macro's clock must arrive 35 to 65 ps before the mean clock of its
 # tile's line-buffer registers, those that launch lb_* and those that take
@@ -283,4 +359,10 @@ close $summary
 written $reports/summary.txt
 if {$clock_tree_built && !$offset_met} {
   error "flat timing: macro clock offsets of $offset_low to $offset_high ps lie outside $offset_min to $offset_max ps"
+}
+
+# A level may bound the share of line-buffer nets that need a hold buffer.
+set hold_share [expr {[info exists ::env(HOLD_SHARE)] ? $::env(HOLD_SHARE) : ""}]
+if {$clock_tree_built && $hold_share ne "" && $held_nets > $hold_share * $lb_nets} {
+  error "flat timing: $held_nets of $lb_nets line-buffer nets have a hold buffer, over [expr {100 * $hold_share}]%"
 }

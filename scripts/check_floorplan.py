@@ -70,12 +70,16 @@ def read_def(path):
         if not match:
             continue
         layer = re.search(r"LAYER\s+(\S+)", entry)
+        shape = re.search(r"LAYER\s+\S+\s+(\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+-?\d+\s*\))", entry)
+        orient = re.search(r"(?:PLACED|FIXED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+(\S+)", entry)
         place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
         design["pins"][unescape(match[1])] = {
             "layer": layer[1] if layer else None,
             "xy": (int(place[1]), int(place[2])) if place else None,
             "use": use[1] if use else "SIGNAL",
+            "shape": " ".join(shape[1].split()) if shape else None,
+            "orient": orient[1] if orient else None,
         }
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
@@ -233,8 +237,25 @@ def check_layer(report, settings, wanted):
     report.item(found == wanted, f"routing layers: top layer {found} in {settings}, {wanted} wanted")
 
 
+def check_reference(report, design, path):
+    """Die, core rows and every pin's layer, shape and place against another placed DEF."""
+    reference = read_def(path)
+    report.item(design["die"] == reference["die"] and design["units"] == reference["units"],
+                f"die {design['die']} against {reference['die']} of {path}")
+    report.item(min(design["rows"], default=None) == min(reference["rows"], default=None) and len(design["rows"]) == len(reference["rows"]),
+                f"core rows: {len(design['rows'])} against {len(reference['rows'])} of {path}")
+    keys = ("layer", "shape", "xy", "orient")
+    moved = [name for name, pin in reference["pins"].items()
+             if name not in design["pins"] or any(design["pins"][name][key] != pin[key] for key in keys)]
+    extra = sorted(set(design["pins"]) - set(reference["pins"]))
+    report.item(not moved and not extra and reference["pins"],
+                f"pins against {path}: {len(reference['pins'])} pins, {len(moved)} moved or missing {moved[:5]}, {len(extra)} new {extra[:5]}")
+
+
 def check_tile(args, report):
     design = read_def(args.def_file)
+    if args.reference:
+        check_reference(report, design, args.reference)
     units = design["units"]
     x0, y0, x1, y1 = (value / units for value in design["die"])
     aspect = (y1 - y0) / (x1 - x0)
@@ -248,7 +269,8 @@ def check_tile(args, report):
         core_y0 = min(y for _, y in rows) / units
         core = (x1 - 2 * (core_x0 - x0) - x0) * (y1 - 2 * (core_y0 - y0) - y0)
     utilization = area / core
-    report.item(TILE_UTILIZATION[0] <= utilization <= TILE_UTILIZATION[1], f"utilization {utilization:.3f}, {TILE_UTILIZATION} wanted")
+    wanted = tuple(args.utilization) if args.utilization else TILE_UTILIZATION
+    report.item(wanted[0] <= utilization <= wanted[1], f"utilization {utilization:.3f}, {wanted} wanted")
     check_sides(report, design, TILE_SIDES)
     check_vt(report, design)
     check_chains(report, design, TILE_CHAINS, [f"scan_in[{index}]" for index in range(TILE_CHAINS)])
@@ -257,6 +279,8 @@ def check_tile(args, report):
 
 def check_top(args, report):
     design = read_def(args.def_file)
+    if args.reference:
+        check_reference(report, design, args.reference)
     units = design["units"]
     x0, y0, x1, y1 = (value / units for value in design["die"])
     aspect = (x1 - x0) / (y1 - y0)
@@ -323,6 +347,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--reference", help="placed DEF whose die, rows and pins the design must keep")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="tile utilization range where the outline is kept from a reference")
     args = parser.parse_args()
     report = Report()
     try:

@@ -160,3 +160,39 @@ def test_breakdown_fails_without_leakage_column(tmp_path):
     result = breakdown("power_top.json", tmp_path, instances=short)
     assert result.returncode == 1
     assert "columns missing: leakage_w" in result.stdout
+
+
+# ---------------------------------------------------------------- SLVT share
+def test_vt_share_passes_light_netlist():
+    result = run("vt_share.py", CASES / "vt_light.v")
+    assert result.returncode == 0, result.stdout
+    assert "SLVT 25.0% of 4 cells" in result.stdout
+
+
+def test_vt_share_fails_heavy_netlist():
+    result = run("vt_share.py", CASES / "vt_heavy.v")
+    assert result.returncode == 1
+    assert "VT SHARE FAIL" in result.stdout and "SLVT 50.0% of 4 cells" in result.stdout
+
+
+def test_vt_share_fails_missing_netlist(tmp_path):
+    result = run("vt_share.py", tmp_path / "missing.v")
+    assert result.returncode == 1
+    assert "could not run" in result.stdout
+
+
+# ---------------------------------------------------------------- kept outline
+def test_floorplan_fails_moved_pin(tmp_path):
+    text = (CASES / "tile_bad.def").read_text()
+    moved = tmp_path / "moved.def"
+    lines = text.split("\n")
+    start = next(index for index, line in enumerate(lines) if line.startswith("PINS"))
+    for index in range(start, len(lines)):
+        if "PLACED" in lines[index] or "FIXED" in lines[index]:
+            lines[index] = lines[index].replace("( ", "( 1", 1)
+            break
+    moved.write_text("\n".join(lines))
+    result = run("check_floorplan.py", "tile", moved, "--lef", KIT / "asap7sc7p5t_28_L_1x_220121a.lef",
+                 "--settings", CASES / "tile_bad_config.mk", "--reference", CASES / "tile_bad.def")
+    assert result.returncode == 1
+    assert "1 moved or missing" in result.stdout
