@@ -30,6 +30,7 @@ hrre_tile_VIEW_SOURCE = final
 TILE_VIEW_DIR         = $(BUILD)/hrre_tile/views
 TILE_VIEWS            = $(TILE_VIEW_DIR)/hrre_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEW_DIR)/hrre_tile_%.lib)
 hrre_top_BLOCK_VIEWS  = $(TILE_VIEWS)
+hrre_top_BLOCK_LEVELS = hrre_tile
 
 # The top sizes its macros' clock branch from the tile's insertion delay to
 # its line-buffer registers, which the tile's final stage reports.
@@ -71,12 +72,20 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$* $(@F): inputs changed"; fi
 endef
 
-# Runs one stage into its log and records how long it took.
+# A level's flavours: its own or the default, then those that only setup
+# repair may choose, with their share of the cells.
+LEVEL_VT = $(or $($*_VT),$(VT)) $($*_REPAIR_VT) $($*_REPAIR_VT_SHARE)
+
+# Runs one stage into its log and records how long it took. A level names
+# its module when that differs from the level, and the levels of the blocks
+# it holds.
 define stage
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "$* $(1)"
 	@start=$$(date +%s.%N); \
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) VT='$(VT)' SDC=$($*_SDC) \
+	LEVEL=$* MODULE=$(call level_top,$*) BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) SDC=$($*_SDC) \
+	  VT='$(or $($*_VT),$(VT))' REPAIR_VT='$($*_REPAIR_VT)' REPAIR_VT_SHARE='$($*_REPAIR_VT_SHARE)' \
+	  BLOCK_DIRS='$(addprefix $(BUILD)/,$($*_BLOCK_LEVELS))' \
 	  ROUTING_LAYERS=$($*_MIN_ROUTING_LAYER)-$($*_MAX_ROUTING_LAYER) \
 	  UTILIZATION=$($*_UTILIZATION) PLACE_DENSITY=$($*_PLACE_DENSITY) \
 	  BOXES='$($*_BOXES)' SCAN_CHAINS='$($*_SCAN_CHAINS)' \
@@ -87,31 +96,31 @@ define stage
 endef
 
 STAMPS     = $(BUILD)/%/stamps
-LAYOUT_KIT = flow/kit.tcl flow/open.tcl flow/$*/config.mk $($*_SDC) $($*_BLOCK_VIEWS)
+LAYOUT_KIT = flow/kit.tcl flow/open.tcl flow/$*/config.mk $($*_SDC) $($*_BLOCK_VIEWS) $($*_SHARED_SCRIPTS)
 
 # Each stamp past the first hangs on the stage before it and sums that
 # stage's stamp, so a stage reruns only when its own inputs or an earlier
 # stage's inputs changed.
 $(STAMPS)/1_synth.md5: FORCE
-	$(call stamp,flow/kit.tcl $(SYNTH_SCRIPT) $($*_RTL) $($*_SDC),$(VT) $($*_BOXES) $(SYNTH_EFFORT))
+	$(call stamp,flow/kit.tcl $(SYNTH_SCRIPT) $($*_RTL) $($*_SDC),$(LEVEL_VT) $($*_BOXES) $(SYNTH_EFFORT))
 
 $(STAMPS)/2_floorplan.md5: $(BUILD)/%/1_synth.v FORCE
-	$(call stamp,$(@D)/1_synth.md5 $(LAYOUT_KIT) flow/floorplan.tcl $(wildcard flow/$*/*.tcl),$(VT) $($*_UTILIZATION))
+	$(call stamp,$(@D)/1_synth.md5 $(LAYOUT_KIT) flow/floorplan.tcl $(wildcard flow/$*/*.tcl),$(LEVEL_VT) $($*_UTILIZATION))
 
 $(STAMPS)/3_scan.md5: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$(@D)/2_floorplan.md5 $(LAYOUT_KIT) flow/scan_swap.tcl,$(VT))
+	$(call stamp,$(@D)/2_floorplan.md5 $(LAYOUT_KIT) flow/scan_swap.tcl,$(LEVEL_VT))
 
 $(STAMPS)/4_gplace.md5: $(BUILD)/%/3_scan.odb FORCE
-	$(call stamp,$(@D)/3_scan.md5 $(LAYOUT_KIT) flow/global_place.tcl,$(VT) $($*_PLACE_DENSITY))
+	$(call stamp,$(@D)/3_scan.md5 $(LAYOUT_KIT) flow/global_place.tcl,$(LEVEL_VT) $($*_PLACE_DENSITY))
 
 $(STAMPS)/5_stitch.md5: $(BUILD)/%/4_gplace.odb FORCE
-	$(call stamp,$(@D)/4_gplace.md5 $(LAYOUT_KIT) flow/scan_stitch.tcl,$(VT))
+	$(call stamp,$(@D)/4_gplace.md5 $(LAYOUT_KIT) flow/scan_stitch.tcl,$(LEVEL_VT))
 
 $(STAMPS)/6_dplace.md5: $(BUILD)/%/5_stitch.odb FORCE
-	$(call stamp,$(@D)/5_stitch.md5 $(LAYOUT_KIT) flow/detail_place.tcl,$(VT))
+	$(call stamp,$(@D)/5_stitch.md5 $(LAYOUT_KIT) flow/detail_place.tcl,$(LEVEL_VT))
 
 $(STAMPS)/7_report.md5: $(BUILD)/%/6_dplace.odb FORCE
-	$(call stamp,$(@D)/6_dplace.md5 $(LAYOUT_KIT) flow/report.tcl,$(VT))
+	$(call stamp,$(@D)/6_dplace.md5 $(LAYOUT_KIT) flow/report.tcl,$(LEVEL_VT))
 
 # ---------------------------------------------------------------- stages
 $(BUILD)/%/1_synth.v: $(STAMPS)/1_synth.md5
@@ -141,32 +150,32 @@ $(BUILD)/%/reports/7_report.rpt: $(STAMPS)/7_report.md5
 # and detailed routing and a repair round on extracted parasitics, to fill
 # and its final database, netlist, parasitics and GDS. These stages load
 # the typical corner too, at which clock slew is judged.
-ROUTED_LEVELS = hrre_tile hrre_top
+ROUTED_LEVELS = hrre_tile hrre_top hrre_tile_1600 hrre_top_1600
 ROUTE_CORNERS = ss ff tt
-ROUTE_KIT     = $(LAYOUT_KIT) flow/summary.tcl
+ROUTE_KIT     = $(LAYOUT_KIT) flow/summary.tcl flow/repair.tcl
 ROUTE_STAGE   = CORNERS='$(ROUTE_CORNERS)' HOLD_MARGIN=$($*_HOLD_MARGIN) SETUP_MARGIN=$($*_SETUP_MARGIN)
 KLAYOUT       = klayout -b
 
 routed = $(ROUTED_LEVELS:%=$(BUILD)/%/$(1))
 
 $(call routed,stamps/7_cts.md5): $(STAMPS)/7_cts.md5: $(BUILD)/%/6_dplace.odb FORCE
-	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl flow/$*/macro_clock*.tcl),$(VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
+	$(call stamp,$(@D)/6_dplace.md5 $(ROUTE_KIT) flow/cts.tcl $(wildcard flow/$*/cts.tcl flow/$*/macro_clock*.tcl),$(LEVEL_VT) $(TREE_OPTIONS) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
 
 $(call routed,stamps/8_groute.md5): $(STAMPS)/8_groute.md5: $(BUILD)/%/7_cts.odb FORCE
-	$(call stamp,$(@D)/7_cts.md5 $(ROUTE_KIT) flow/global_route.tcl,$(VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
+	$(call stamp,$(@D)/7_cts.md5 $(ROUTE_KIT) flow/global_route.tcl,$(LEVEL_VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
 
 $(call routed,stamps/9_droute.md5): $(STAMPS)/9_droute.md5: $(BUILD)/%/8_groute.odb FORCE
-	$(call stamp,$(@D)/8_groute.md5 $(ROUTE_KIT) flow/detail_route.tcl,$(VT))
+	$(call stamp,$(@D)/8_groute.md5 $(ROUTE_KIT) flow/detail_route.tcl,$(LEVEL_VT))
 
 $(call routed,stamps/10_eco.md5): $(STAMPS)/10_eco.md5: $(BUILD)/%/9_droute.odb FORCE
-	$(call stamp,$(@D)/9_droute.md5 $(ROUTE_KIT) flow/eco.tcl $(wildcard flow/$*/eco.tcl flow/$*/macro_clock_nets.tcl) $($*_BLOCK_REPORTS),$(VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
+	$(call stamp,$(@D)/9_droute.md5 $(ROUTE_KIT) flow/eco.tcl $(wildcard flow/$*/eco.tcl flow/$*/macro_clock_nets.tcl) $($*_BLOCK_REPORTS),$(LEVEL_VT) $($*_HOLD_MARGIN) $($*_SETUP_MARGIN))
 
 $(call routed,stamps/11_final.md5): $(STAMPS)/11_final.md5: $(BUILD)/%/10_eco.odb FORCE
-	$(call stamp,$(@D)/10_eco.md5 $(ROUTE_KIT) flow/final.tcl,$(VT))
+	$(call stamp,$(@D)/10_eco.md5 $(ROUTE_KIT) flow/final.tcl,$(LEVEL_VT))
 
 # A level's GDS takes in the GDS of each block it holds.
 $(call routed,stamps/12_gds.md5): $(STAMPS)/12_gds.md5: $(BUILD)/%/final.odb FORCE
-	$(call stamp,$(@D)/11_final.md5 flow/merge_gds.py $($*_BOXES:%=$(BUILD)/%/final.gds),$(VT) $($*_GDS_ALLOW_EMPTY))
+	$(call stamp,$(@D)/11_final.md5 flow/merge_gds.py $($*_BLOCK_LEVELS:%=$(BUILD)/%/final.gds),$(LEVEL_VT) $($*_GDS_ALLOW_EMPTY))
 
 $(call routed,7_cts.odb): $(BUILD)/%/7_cts.odb: $(STAMPS)/7_cts.md5
 	$(call stage,7_cts,$(ROUTE_STAGE) TREE_OPTIONS='$(TREE_OPTIONS)' $(PNR) flow/cts.tcl)
@@ -185,7 +194,7 @@ $(call routed,final.odb): $(BUILD)/%/final.odb: $(STAMPS)/11_final.md5
 	@cat $(BUILD)/$*/reports/11_final.rpt
 
 $(call routed,final.gds): $(BUILD)/%/final.gds: $(STAMPS)/12_gds.md5
-	$(call stage,12_gds,GDS_ALLOW_EMPTY='$($*_GDS_ALLOW_EMPTY)' $(KLAYOUT) -r flow/merge_gds.py)
+	$(call stage,12_gds,GDS_ALLOW_EMPTY='$($*_GDS_ALLOW_EMPTY)' VT='$(or $($*_VT),$(VT)) $($*_REPAIR_VT)' $(KLAYOUT) -r flow/merge_gds.py)
 
 # ---------------------------------------------------------------- tile views
 # The top reads the tile as an abstract and one timing view a corner, each
@@ -233,7 +242,7 @@ $(BUILD)/hrre_top/stamps/12_gds.md5: $(BUILD)/hrre_tile/final.gds
 # A trial global route of the placed top gives its congestion and its
 # timing on routed wire estimates before the clock tree.
 $(STAMPS)/7_groute.md5: $(BUILD)/%/6_dplace.odb FORCE
-	$(call stamp,$(@D)/6_dplace.md5 $(LAYOUT_KIT) flow/$*/global_route.tcl,$(VT))
+	$(call stamp,$(@D)/6_dplace.md5 $(LAYOUT_KIT) flow/$*/global_route.tcl,$(LEVEL_VT))
 
 $(BUILD)/%/reports/7_groute.rpt: $(STAMPS)/7_groute.md5
 	$(call stage,7_groute,$(PNR) flow/$*/global_route.tcl)
@@ -244,7 +253,7 @@ $(BUILD)/%/reports/7_groute.rpt: $(STAMPS)/7_groute.md5
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 $(STAMPS)/8_picture.md5: $(BUILD)/%/6_dplace.odb FORCE
-	$(call stamp,$(@D)/6_dplace.md5 flow/kit.tcl flow/picture.tcl $($*_BLOCK_VIEWS),$(VT))
+	$(call stamp,$(@D)/6_dplace.md5 flow/kit.tcl flow/picture.tcl $($*_BLOCK_VIEWS),$(LEVEL_VT))
 
 $(BUILD)/%/reports/placed.png: $(STAMPS)/8_picture.md5
 	$(call stage,8_picture,DEF=$(BUILD)/$*/6_dplace.def IMAGE=$@ $(OPENROAD) flow/picture.tcl)
@@ -263,6 +272,7 @@ picture-top: $(BUILD)/hrre_top/final.def
 
 include tools/equivalence.mk tools/simulation.mk flow/flat.mk
 include eco/flare_offset/eco.mk
+include flow/grade.mk
 
 PYTHON    ?= python3
 SIGNOFF    = signoff

@@ -1,0 +1,46 @@
+# ============================================================================
+# hrre_tile_1600.scan_shift.sdc
+# Scan-shift constraints of the grade 1600 tile
+# ============================================================================
+
+# Units are ps and fF, those of the ASAP7 cell libraries.
+
+# ---------------------------------------------------------------- scan_clk
+create_clock -name scan_clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
+
+# ---------------------------------------------------------------- on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---------------------------------------------------------------- mode
+# Shift mode holds scan_en high. Every flop then loads its scan input, and
+# the clock gates pass every edge through their test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------- drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5  [get_ports {lb_rd_en lb_rd_addr* lb_wr_* scan_out*}]
+set_load 10 [get_ports term_*]
+
+# ---------------------------------------------------------------- port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$outside -max 1000 [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0    [get_ports {cov_* cfg_* rst_n scan_en}]
+
+# Each scan input arrives up to 34 ps ahead of the tile's mean clock in
+# flat timing at 625 ps (SS), since the tile's clock comes late.
+set_input_delay  {*}$outside -min -40  [get_ports scan_in*]
+set_output_delay {*}$outside -max 1000 [all_outputs]
+set_output_delay {*}$outside -min 0    [get_ports {term_* scan_out*}]
+
+# macro interface
+# Shifting moves the macro's inputs too, so they keep the hold budget of
+# func: 25 ps past the tile's clock edge, as the macro clock comes early.
+set_output_delay {*}$outside -min -25  [get_ports {lb_rd_en lb_rd_addr* lb_wr_*}]
+set_input_delay  {*}$outside -min 100  [get_ports lb_rd_data*]
