@@ -258,6 +258,52 @@ foreach line [lrange [split [string trim $annotation] \n] 1 end] {
 }
 set netlist_slacks [boundary_slacks]
 
+# ---------------------------------------------------------------- port register clock
+# Insertion delay from the clock port to the registers that the inputs of
+# CLOCK_PORTS reach or that drive its outputs, each taken midway between
+# its early and late arrival. Macros and blocks count as no registers.
+proc mid_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "readback: no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set clock_ports [expr {[info exists ::env(CLOCK_PORTS)] ? $::env(CLOCK_PORTS) : {}}]
+if {[llength $clock_ports]} {
+  set registers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    dict set registers [get_full_name $pin] $pin
+  }
+  set found {}
+  set inputs  [get_ports -quiet -filter "direction == input" $clock_ports]
+  set outputs [get_ports -quiet -filter "direction == output" $clock_ports]
+  if {![llength $inputs] || ![llength $outputs]} {
+    error "readback: $clock_ports name no input and output ports of $level"
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    lappend found {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  }
+  lappend found {*}[get_fanin -to $outputs -startpoints_only]
+  set port_clocks [dict create]
+  foreach pin $found {
+    set name [get_full_name $pin]
+    if {[dict exists $registers $name]} { dict set port_clocks $name [dict get $registers $name] }
+  }
+  if {![dict size $port_clocks]} {
+    error "readback: no register of $level is on a path of $clock_ports"
+  }
+
+  set clock_source [lindex [get_property [lindex [all_clocks] 0] sources] 0]
+  set start [mid_arrival $clock_source]
+  set delays [lmap pin [dict values $port_clocks] { expr {[mid_arrival $pin] - $start} }]
+  set port_clock [format "mean %.1f, %.1f to %.1f over %d registers on %s paths, from %s" \
+    [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] [tcl::mathfunc::min {*}$delays] \
+    [tcl::mathfunc::max {*}$delays] [llength $delays] [join $clock_ports " and "] [get_full_name $clock_source]]
+}
+
 # ---------------------------------------------------------------- timing report
 lappend lines \
   [format "  %-14s %d loaded drivers in [file tail $spef], besides %d that drive nothing" "unannotated" \
@@ -270,5 +316,8 @@ foreach key {"setup inputs" "setup outputs" "hold inputs" "hold outputs"} {
   set label [string map {inputs "from inputs" outputs "to outputs"} $key]
   lappend lines [format "  %-20s %8.1f %8.1f %11.1f   %s" $label $view_slack $netlist_slack \
     [expr {$view_slack - $netlist_slack}] [expr {$view_port eq $netlist_port ? $view_port : "$view_port, $netlist_port"}]]
+}
+if {[llength $clock_ports]} {
+  lappend lines "" [format "  %-20s %s" "port clock (ps)" $port_clock]
 }
 write_report $lines
