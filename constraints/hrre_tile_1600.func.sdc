@@ -69,8 +69,10 @@ set_input_delay  {*}$outside -min 100 [get_ports lb_rd_data*]
 # The chains' ends cross the top to its north edge, and the tile's clock
 # arrives about 40 ps after the top's port registers, so scan_out keeps
 # the least time inside the tile.
-# measured: scan_in 335.3 max (SS), scan_out 447.5 max (SS), 30.0 min (FF)
+# The chain's last flop then needs no hold buffer on the way out, whose
+# delay scan_out cannot spare.
+# measured: scan_in 342.8 max (SS), scan_out 447.5 max (SS), 22.9 min (FF)
 set_input_delay  {*}$outside -max 390 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 470 [get_ports scan_out*]
-set_output_delay {*}$outside -min -20 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]

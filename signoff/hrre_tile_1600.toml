@@ -58,7 +58,7 @@ output_ns = [-0.020, 0.400]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [-0.020, 0.470]
+output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name     = ["lb_rd_data*"]
