@@ -314,7 +314,7 @@ flow-gate: flow-ci
 	  $(foreach level,$(ROUTED_LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
 
 ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim \
-    flare-ci
+    flare-ci grade-ci
 
 # ---------------------------------------------------------------- flare offset ECO
 # The ECO runs on the released top: the patched model's tests, its bench,
@@ -354,15 +354,18 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: signoff ir-sum
 
 # The tile first, since the top's levels check reads the tile's verdict.
-# The flare offset ECO's top is signed off after the released top, and the
-# project's own checks run on both tops.
-signoff: flow-ci flare-gds
+# The flare offset ECO's top is signed off after the released top, then
+# grade 1600's tile and top. The project's own checks run on every top.
+signoff: flow-ci flare-gds flow-1600
 	$(SIGNOFF) run signoff/hrre_tile.toml; tile=$$?; \
 	$(SIGNOFF) run signoff/hrre_top.toml; top=$$?; \
 	$(SIGNOFF) run $(FLARE_SIGNOFF); flare=$$?; \
+	$(SIGNOFF) run signoff/hrre_tile_1600.toml; grade_tile=$$?; \
+	$(SIGNOFF) run signoff/hrre_top_1600.toml; grade_top=$$?; \
 	$(MAKE) --no-print-directory ir-sum floorplan-check flat-timing scan-shift-sim four-state-sim || exit 1; \
 	$(MAKE) --no-print-directory flare-checks || exit 1; \
-	test $$tile -eq 0 -a $$top -eq 0 -a $$flare -eq 0
+	$(MAKE) --no-print-directory grade-checks || exit 1; \
+	test $$tile -eq 0 -a $$top -eq 0 -a $$flare -eq 0 -a $$grade_tile -eq 0 -a $$grade_top -eq 0
 
 # Static drops of the two levels add per rail.
 ir-sum:

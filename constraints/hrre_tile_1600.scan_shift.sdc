@@ -33,9 +33,11 @@ set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max 1000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [get_ports {cov_* cfg_* rst_n scan_en}]
 
-# Each scan input arrives up to 34 ps ahead of the tile's mean clock in
-# flat timing at 625 ps (SS), since the tile's clock comes late.
-set_input_delay  {*}$outside -min -40  [get_ports scan_in*]
+# Each scan input arrives ahead of the tile's mean clock, since the tile's
+# clock comes late: by 17.1 ps at FF, where hold binds, and by 30.6 ps at
+# SS, where the tile's shift paths keep over 25 ps of hold (flat timing of
+# both grade levels at 625 ps).
+set_input_delay  {*}$outside -min -20  [get_ports scan_in*]
 set_output_delay {*}$outside -max 1000 [all_outputs]
 set_output_delay {*}$outside -min 0    [get_ports {term_* scan_out*}]
 

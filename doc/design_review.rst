@@ -74,3 +74,39 @@ R12   a design that loads the active copy from the    low       the bench runs b
       randomly placed word falls in the 20 cycles               start-of-tile pixel and with its data word on the
       that tell them apart about 20 times in 16,384             beat after one
 ====  ==============================================  ========  ==================================================  ==========================================
+
+3 Grade 1600
+============
+
+The faster grade was reviewed the same way against the requirements and the
+plan of the grade. The findings and their fixes are listed below.
+
+====  ==============================================  ========  ==================================================  ==========================================
+id    failing case                                    severity  fix or reason for none                              covered by
+====  ==============================================  ========  ==================================================  ==========================================
+R13   scaled to 625 ps the top's drop would be about  high      the limit is shared as 0.4% in the tile and 2.6%    the ir check of both grade levels and the
+      2.41 to 2.47% against a top share of 2.5%,                at the top, and the grid is strengthened only       IR sum of each rail (``make
+      with no room for SLVT leakage, while the tile             where the release's IR map shows the worst drop     grade-checks``)
+      kept 0.18 points it could not use                         (specification, section 14.6)
+R14   clock slew was planned at TT only, so a pin     medium    sign-off holds 60 ps at TT, and the grade's SDC     the clocks check of both grade levels
+      with less margin than the SS to TT difference             sets no clock-path slew limit, so no own check of
+      would fail at SS                                          it is needed (specification, section 14.4)
+R15   a 3,300 um2 tile at 1:2 needs 2.1 um more of    medium    the grade keeps the release's tile outline and      the floorplan check against the release's
+      the die's height than two rows of the                     records its utilization at each stage; the tile     placed DEFs (``make
+      release's tile leave                                      routes at 78% placed                                grade-floorplan-check``), the
+                                                                                                                    ``die_area_um2`` goal
+R16   the grade's chains and clock latency differ     medium    the grade hands off its own scan description, and   the grade's read-back, and scan shift
+      from revision 1.1, so its patterns and the                the insertion delay to its port registers at SS     through every chain of the grade
+      chip's tree balance do not carry over                     and FF is recorded beside revision 1.1's
+                                                                (integration notes, section on grade 1600)
+R17   faster adder and multiplier structures can      medium    the proof time is measured on the first speed       ``make equivalence-1600`` in CI, proof times
+      make the equivalence proofs overrun CI                    netlist and recorded; settings whose netlist        in the run table
+                                                                cannot be proved in CI's time are not used
+R18   two tiles named ``hrre_tile`` in one build      low       each top's read-back compares the tile merged into  the read-back of every top, seen to fail
+      could be mixed up without an error                        its GDS and the tile views its sessions read with   with the other release's tile
+                                                                the release's own tile files
+R19   the bench at 625 ps cannot show a timing miss,  low       the 1.6 GHz claim rests on timing sign-off and      the timing checks of both grade levels and
+      and repeating its RTL runs spends CI time on              flat timing; CI runs the bench, coverage and        flat timing at 625 ps
+      fixed results                                             mutants once, for ``hrre_tile`` and
+                                                                ``hrre_top_flare``, whose sources are the grade's
+====  ==============================================  ========  ==================================================  ==========================================

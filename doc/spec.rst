@@ -575,7 +575,120 @@ windows' fill is listed in the ECO's stage reports. Its goals bound the
 cells added to 400 and removed to 40, allow no released cell to move, and
 hold the latency at 23.
 
-14 Risks
+14 Grade 1600
+=============
+
+Grade 1600 is revision 1.1 implemented a second time, from synthesis, for a
+625 ps core clock (1.6 GHz) at SS, 0.63 V, 100 C. Its RTL is the released
+RTL with the flare offset patch applied, as the ECO builds it, and no RTL
+is written for it. It keeps the ports, pin shapes and pin order, the top's
+die, the tile's outline, the latency of 23 cycles, scan and reset behaviour
+and the interface datasheet of revision 1.1. The levels are
+``hrre_tile_1600`` and ``hrre_top_1600``, whose modules keep the names
+``hrre_tile`` and ``hrre_top``, with build folders, constraints and
+sign-off configurations of their own (``flow/grade.mk``). Release 1.0 and
+the flare offset ECO are built and signed off unchanged beside it.
+
+14.1 Targets
+------------
+
+The targets of the grade that differ from the release are listed below.
+
+===================================  ===================  ===================
+item                                 release 1.0 and 1.1  grade 1600
+===================================  ===================  ===================
+core clock at SS                     709 ps               625 ps
+static IR drop, tile and top share   0.75% and 2.25%      0.4% and 2.6%
+SLVT share of each level's cells     at most 25%, 0 used  at most 25%
+tile utilization, as placed          71%                  78%, same outline
+===================================  ===================  ===================
+
+Scan shift (200 MHz), uncertainty (21 ps setup, 8 ps hold), the top's port
+budgets (input 250 ps, output 320 ps) and the latency bound stay as they
+are.
+
+14.2 Tile budgets at 625 ps
+---------------------------
+
+The tile's budgets are derived again from flat timing of both routed grade
+levels at 625 ps. ``flow/flat_timing.tcl`` writes the top's share of every
+path at each tile pin, as the tile's constraints would state it: an
+input's latest and earliest arrival, and an output's required time turned
+into an output delay, each counted from the mean clock arrival at that
+tile's own registers. The budget is the worse of SS and FF with about
+20 ps of margin. The first grade run used the release's budgets and missed
+by 9.0 ps at the top on the tile's ``scan_out`` crossing, whose share was
+447.5 ps against the release's 320 ps, since the tile's registers clock
+about 40 ps after the top's port registers.
+
+================================  =========  ===========  ==============  ==========
+group                             kind       share (ps)   budget (ps)     release
+================================  =========  ===========  ==============  ==========
+``cov_*``, ``cfg_*``, ``rst_n``   input      367.4 max    390 max, 0 min  420
+``lb_rd_data*``                   input      202.1 max    225 max,        220 max,
+                                             102.4 min    100 min         120 min
+``lb_rd_*``, ``lb_wr_*``          output     223.0 max    240 max         240
+``term_*``                        output     378.7 max    400 max         320
+``scan_out*``                     output     447.5 max,   470 max, 0 min  320 max,
+                                             22.9 min                     -20 min
+``scan_in*`` (scan shift)         input      -17.1 min    -20 min         0 min
+================================  =========  ===========  ==============  ==========
+
+The ``term_*`` share grew from 326.5 to 378.7 ps between the first and the
+second run, since the top's repair leaves alone paths that meet, so the
+budget follows the larger figure. The ``scan_out`` hold budget of -20 ps
+put a hold buffer behind each chain's last flop, whose 38 ps the output
+could not spare, while the top holds that pin by at least 22.9 ps of its
+own, so the grade's budget is 0. The ``scan_in`` hold budget covers FF,
+where hold binds.
+
+14.3 Threshold flavours
+-----------------------
+
+Synthesis maps to LVT only, at the grade's constraints, which builds the
+multipliers and the weight products for speed (about 9% more cell area in
+the tile than the release's netlist). SLVT is barred from every step but
+setup repair, which may swap cells of failing paths to SLVT while they hold
+less than 24% of the level's cells (``flow/repair.tcl``). Past that share,
+the SLVT cells with the most slack would go back to LVT. Hold repair never
+uses SLVT. ``scripts/vt_share.py`` counts the share on each final netlist
+against the specification's 25%.
+
+14.4 Clocks
+-----------
+
+The trees are built as in the release. The grade's constraints set no
+clock-path slew limit, so sign-off's 60 ps at TT applies, and no own clock
+slew check is needed. The macros' clock window is derived again for 625 ps.
+Its lower end keeps hold at the macro inputs, 50 ps of macro hold and 8 ps
+of uncertainty less the 25 ps that the tile holds its ``lb_*`` outputs,
+which gives 33 ps, rounded to 35 ps. Its upper end keeps the write path
+inside the tile's 240 ps ``lb_*`` budget, whose share read 223 ps at an
+offset of about 52 ps, which gives about 69 ps, rounded to 65 ps. The read
+path keeps about 365 ps after the derated access at any offset in the
+window. So the window stays 35 to 65 ps, and the head cell of each branch
+is chosen again from the grade tile's insertion delay.
+
+14.5 Floorplan
+--------------
+
+The grade keeps the release's die, rows and pins at both levels, which the
+floorplan check compares with the release's placed DEFs. The tile's
+netlist for 625 ps fills 78% of the release's outline as placed, against
+71% for the release, and routes without violations. Its outline check is
+bounded at 75% of the frozen core for the scan netlist, and the floorplan
+check at 80% as placed.
+
+14.6 Power and IR drop
+----------------------
+
+The 3% per rail is shared as 0.4% in the tile and 2.6% at the top, and the
+project's IR sum still holds each rail's sum to 3%. The release's IR map
+(runs 009 and 010) put the top's worst drop at the macro columns, which
+have grids of their own. The grade's grid is the release's, since both
+levels meet their shares with it.
+
+15 Risks
 ========
 
 The risks named in the requirements are met as listed below.

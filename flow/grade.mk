@@ -102,7 +102,7 @@ GRADE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_2
              asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 
 .PHONY: grade-ci grade-bench-ci grade-early-ci grade-floorplan-check grade-flow-gate grade-vt-share \
-        grade-checks signoff-1600
+        grade-checks grade-own signoff-1600
 
 # Constraints and design of both levels; the bench, coverage and mutants of
 # the same sources run for hrre_tile and hrre_top_flare.
@@ -149,5 +149,9 @@ signoff-1600: flow-1600
 
 grade-checks: flow-1600
 	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/hrre_tile_1600/report.json $(SIGNOFF_OUT)/hrre_top_1600/report.json
+	$(MAKE) --no-print-directory grade-own
+
+# The own checks that need no sign-off run
+grade-own: flow-1600
 	$(MAKE) --no-print-directory grade-floorplan-check grade-vt-share
 	$(GRADE_OWN) flat-timing scan-shift-sim four-state-sim-netlist

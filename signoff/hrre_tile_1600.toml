@@ -68,7 +68,7 @@ input_ns = [0.100, 1.0]
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["scan_shift"]
-input_ns = [-0.040, 1.0]
+input_ns = [-0.020, 1.0]
 
 [[timing.port]]
 name      = ["lb_rd_en", "lb_rd_addr*", "lb_wr_*"]
