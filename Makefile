@@ -263,6 +263,18 @@ picture-top: $(BUILD)/hrre_top/final.def
 	BUILD_DIR=$(BUILD)/hrre_top BOXES=hrre_tile VT='$(VT)' DEF=$< IMAGE=runs/top_routed.png RESOLUTION=0.6 \
 	  $(OPENROAD) flow/picture.tcl > $(BUILD)/hrre_top/logs/picture_routed.log 2>&1
 
+# The grade's routed top for the README, and the flare offset ECO's top
+# around its fill windows for its run record.
+picture-top-1600: $(BUILD)/hrre_top_1600/final.def
+	BUILD_DIR=$(BUILD)/hrre_top_1600 BOXES=hrre_tile BLOCK_DIRS=$(BUILD)/hrre_tile_1600 VT='L SL' DEF=$< \
+	  IMAGE=runs/top_1600_routed.png RESOLUTION=0.6 \
+	  $(OPENROAD) flow/picture.tcl > $(BUILD)/hrre_top_1600/logs/picture_routed.log 2>&1
+
+picture-flare: $(BUILD)/hrre_top_flare/final.def
+	BUILD_DIR=$(FLARE) BOXES=hrre_tile BLOCK_DIRS=$(BUILD)/hrre_tile VT='$(VT)' DEF=$< \
+	  IMAGE=runs/top_flare_windows.png RESOLUTION=0.4 AROUND='eco_flare_fill_*' \
+	  $(OPENROAD) flow/picture.tcl > $(FLARE)/logs/picture_windows.log 2>&1
+
 # Keep every stamp and database that a chain of patterns builds.
 .SECONDARY:
 

@@ -295,7 +295,42 @@ every boundary path (run 014). For flat timing, the tile's netlist and
 parasitics are read for each of the twelve copies, as in run 012, which
 met in both modes.
 
-10 Known limits
+10 Grade 1600
+=============
+
+Release 1.2 delivers grade 1600, revision 1.1 implemented again for a
+625 ps ``core_clk`` (1.6 GHz). ``make handoff-1600`` writes its views of
+both levels into ``build/handoff_1600/LEVEL/``, as for release 1.1. It
+keeps the die, the pin shapes, the pin order, the ports, the latency of 23
+cycles and the interface datasheet of revision 1.1, so it takes the same
+place in the chip. Its port budgets are those of revision 1.1, input
+250 ps and output 320 ps, and scan shift stays at 200 MHz.
+
+The grade is not a drop-in for test patterns or clock latency. Its chains
+are stitched again by location, so patterns must be made from its own scan
+description (``scan_chains.json`` in each level's hand-off folder), not
+from revision 1.1's. Its trees are built again, and the insertion delay to
+the top's port registers is later than revision 1.1's, as listed below
+(mean over the 46 port registers, final layouts).
+
+======  ================  ===========  ==========
+corner  revision 1.1      grade 1600   difference
+======  ================  ===========  ==========
+SS      367.9 ps          385.5 ps     +17.6 ps
+FF      218.9 ps          231.9 ps     +13.0 ps
+======  ================  ===========  ==========
+
+A chip tree balanced for revision 1.1 must therefore reach the grade's
+``clk`` pin about 18 ps earlier at SS and 13 ps earlier at FF, so that
+the grade's port registers clock where revision 1.1's did. Left as it is,
+the difference moves from the input side, which has 625 - 250 - 21 =
+354 ps, to the output side of the neighbours.
+
+The grade's cells include SLVT cells, chosen by setup repair on failing
+paths only: 20.1% of the tile's cells and 20.7% of the top's. The grade's
+tile is placed at 78% of the release's outline.
+
+11 Known limits
 ===============
 
 The line-buffer macro has a typical-only timing view, which is read at every
