@@ -323,7 +323,7 @@ floorplan-check: flow-ci
 # Layout results against the open items
 flow-gate: flow-ci
 	$(PYTHON) scripts/flow_gate.py signoff/pending $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/7_report.rpt) \
-	  $(foreach level,$(ROUTED_LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
+	  $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
 
 ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim \
     flare-ci grade-ci

@@ -34,9 +34,16 @@ macro_lef = os.path.join(platform, "lef", "fakeregfile_128x64.lef")
 # A hardened block brings the abstract and the GDS of its own final stage.
 # BLOCK_DIRS names the build folder of each block's level.
 block_dir = os.path.dirname(os.path.abspath(build))
-block_dirs = os.environ.get("BLOCK_DIRS", "").split() or [os.path.join(block_dir, name) for name in blocks]
+# The reader takes a relative LEF path from the DEF's folder and drops a
+# file it can't find without an error, so every path is made absolute.
+block_dirs = [os.path.abspath(folder) for folder in os.environ.get("BLOCK_DIRS", "").split()] \
+    or [os.path.join(block_dir, name) for name in blocks]
 block_lefs = [os.path.join(folder, "views", f"{name}.lef") for name, folder in zip(blocks, block_dirs)]
 block_gds = {name: os.path.join(folder, "final.gds") for name, folder in zip(blocks, block_dirs)}
+for path in block_lefs + list(block_gds.values()):
+    if not os.path.isfile(path):
+        print(f"merge_gds: {path} is missing", file=sys.stderr, flush=True)
+        os._exit(1)
 
 # ---------------------------------------------------------------- reader
 # The platform's technology holds the layer map. Its LEF paths count from the
