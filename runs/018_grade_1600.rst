@@ -97,3 +97,69 @@ FF on ``scan_in[1]``, against a budget of -40 ps that only the scan-shift
 constraints held, so the flow's hold repair never saw it. Flat timing reads
 the earliest ``scan_in`` at -17.1 ps at FF, where hold binds, so the budget
 became -20 ps.
+
+The first sign-off of run 4's top failed drc and lvs with 18 cells not at
+their place in the GDS and markers over the centre column. The GDS merge
+had taken the tile's LEF by a relative path, which the reader looks for
+from the DEF's folder and drops without an error, so each flipped tile
+landed one tile width off. Its paths are now absolute and a missing block
+file fails the merge (commit d043748). The tile's GDS, which holds no
+block, came out byte for byte as before. Every other check of that run
+passed: setup +4.2 ps and hold +11.5 ps, 384.01 mW on the workload, and
+the levels check on the grade tile's verdict.
+
+The second sign-off of the top, on the merged GDS of commit d043748, gave
+SIGNOFF PASS with 30 checks and wrote its record. The figures of both
+levels are listed below.
+
+::
+
+   SIGNOFF PASS hrre_tile_1600: 27 passed
+   SIGNOFF PASS hrre_top_1600: 30 passed
+   pass VDD: tile 0.270 % + top 2.493 % = 2.763 % (at most 3.0)
+   pass VSS: tile 0.268 % + top 1.631 % = 1.899 % (at most 3.0)
+
+========================  ==============  ==============
+figure                    hrre_tile_1600  hrre_top_1600
+========================  ==============  ==============
+setup slack, SS           +20.0 ps        +4.2 ps
+hold slack, FF            +1.2 ps         +11.5 ps
+static IR drop, VDD       0.27%           2.49%
+clock slew at TT          23.0 ps         23.5 ps
+power on the workload     7.20 mW         384.01 mW
+pixels per cycle          1.0             1.0
+latency                   23 cycles       23 cycles
+========================  ==============  ==============
+
+The top's drop fits its 2.6% share with the release's grid, so the grid
+was not changed. The release's IR map (runs 009 and 010) put the worst
+drop at the macro columns, which carry their own grid.
+
+6 Power
+=======
+
+The power of the top's workload run by class (``scripts/power_breakdown.py``)
+is listed below. The macros read 8.7 mW each from their typical-only view
+at 625 ps, and each tile 7.20 mW, against 7.7 and 6.22 mW at 709 ps. All
+figures rest on the macro's typical view and are estimates.
+
+::
+
+   line-buffer macros                    24    206.606      0.061      3.094    209.760   54.62
+   line-buffer macro allowance           24          -          -          -     72.000   18.75
+   tiles                                 12     59.575     26.208      0.563     86.346   22.49
+   clock tree                           440      2.995      3.069      0.002      6.066    1.58
+   registers u_reduce                 2,380      4.920      0.236      0.017      5.174    1.35
+   hold buffers                       3,179      0.282      0.072      0.004      0.358    0.09
+   repair buffers                     5,842      0.551      1.015      0.015      1.581    0.41
+   combinational logic               26,062      1.089      1.242      0.086      2.416    0.63
+   sum of classes                   747,105                                     384.006
+   POWER BREAKDOWN PASS: classes within 0.0000 mW of the run's power
+
+7 Not run
+=========
+
+``make signoff`` and ``make handoff-1600`` have not been run from a clean
+checkout with ``build/`` empty, so release 1.2 is not recorded. Release 1.0
+and the ECO were not signed off again here: their final netlists and DEFs
+rebuild bit for bit, and their GDS was written again after the merge fix.

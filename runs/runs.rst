@@ -8,7 +8,7 @@ Hornero-RRE: run table
 =======================
 
 Every run that decided something is listed below, with its record. Timing is
-at SS for setup and at FF for hold, 709 ps, with 5% OCV and 21 ps of setup
+at SS for setup and at FF for hold, 709 ps (625 ps in run 018), with 5% OCV and 21 ps of setup
 uncertainty. Before a level's clock tree the clocks are ideal and the
 parasitics are estimated from placement.
 
@@ -41,10 +41,23 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 017    54f7fcd  tile   sign-off PASS     +11.8     0         +10.5      0         0      2,385 um2   017_release_1_1.rst
 017    54f7fcd  top    sign-off PASS     +6.1      0         +12.2      1         0      4,555 um2   017_release_1_1.rst
 017    54f7fcd  ECO    sign-off PASS     +5.7      0         +12.6      --        0      4,594 um2   017_release_1_1.rst
+018    --       tile   grade run 1       +8.6      0         +11.3      0         0      2,407 um2   018_grade_1600.rst
+018    --       top    grade run 1       -9.0      -35.3     +10.6      0         0      --          018_grade_1600.rst
+018    --       tile   grade run 3       -3.2      -3.2      +11.6      0         0      --          018_grade_1600.rst
+018    668141a  tile   grade run 4       +14.5     0         +10.9      0         0      2,375 um2   018_grade_1600.rst
+018    668141a  top    grade run 4       +1.1      0         +11.7      0         0      --          018_grade_1600.rst
+018    668141a  both   grade flat        +1.1      0         +10.9      --        --     --          018_grade_1600.rst
+018    d3d5790  tile   grade PASS        +20.0     0         +1.2       0         0      2,375 um2   018_grade_1600.rst
+018    d043748  top    grade PASS        +4.2      0         +11.5      0         0      4,821 um2   018_grade_1600.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 Run 016 is the flare offset ECO of revision 1.1 on the released top
-(level ``hrre_top_flare``); its GDS row gives the flow's extraction.
+(level ``hrre_top_flare``); its GDS row gives the flow's extraction. Run
+018 is grade 1600 at 625 ps (levels ``hrre_tile_1600`` and
+``hrre_top_1600``); its rows of runs 1 to 4 give the flow's extraction,
+and runs 1 to 3 ran from the work tree before the grade's first commit. The
+proof times of its netlists are 13.3 s (run 2's tile, the first speed
+netlist), 24.3 s (run 4's tile) and 41.1 s (run 4's top).
 
 The cell area of the top in runs 004 to 008 includes the twelve tiles and
 24 macros that it places as blocks; sign-off's figure in run 009 counts the

@@ -10,9 +10,44 @@ per cycle at 1.41 GHz (709 ps) on ASAP7, with a fixed latency of 23 cycles,
 and is hardened in two levels: `hrre_tile`, placed twelve times, and
 `hrre_top`, which holds the parser, the 24 line-buffer macros and the
 reduction network. Revision 1.1 adds a programmable flare offset to every
-output intensity, made as a functional ECO on the released top.
+output intensity, made as a functional ECO on the released top. Grade 1600
+is revision 1.1 implemented again at 1.6 GHz (625 ps), with the same ports,
+pins, die, tile outline and latency.
 
-![Routed top level](runs/top_routed.png)
+![Routed top level of grade 1600](runs/top_1600_routed.png)
+
+Release 1.2 delivers grade 1600, built by `flow/grade.mk` from revision
+1.1's RTL (the released RTL with the ECO's patch) from synthesis, as the
+levels `hrre_tile_1600` and `hrre_top_1600`. `hrre_tile_1600` and `hrre_top_1600` give SIGNOFF PASS beside the locked limits at 625 ps (run 018, commits d3d5790 and d043748), and the grade's own checks pass. Release 1.2 has not yet been recorded from a clean checkout with `build/` empty, so it is signed off in the working build only. `make
+handoff-1600` writes its views. Release 1.0 and the flare offset ECO are
+built by the same scripts, which rebuild their final netlists and DEFs
+bit for bit (checked at 8 threads in this work), and they keep their
+sign-off results of run 017.
+
+## Grade 1600 targets and results
+
+Each figure names the commit and run that produced it. Timing figures are
+sign-off's unless marked flow or flat.
+
+| target | specification | grade 1600 | revision 1.1 | status | commit, run |
+|---|---|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks beside the locked limits | SIGNOFF PASS | closed | d3d5790, run 018 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks beside the locked limits | SIGNOFF PASS (ECO top) | closed | d043748, run 018 |
+| core clock, tile, SS 0.63 V 100 C | 625 ps | setup +20.0 ps, hold +1.2 ps | 709 ps: +11.8 ps, +10.5 ps | met | d3d5790, run 018 |
+| core clock, top | 625 ps | setup +4.2 ps, hold +11.5 ps (e) | 709 ps: +5.7 ps, +12.6 ps | met | d043748, run 018 |
+| scan shift | 5.0 ns | tile hold +1.2 ps at FF, top met |  | met | d043748, run 018 |
+| flat timing across both levels | 625 ps, both modes, SS and FF | +1.1 ps setup at SS, +10.9 ps hold at FF, flow's extraction (e) | 709 ps: +0.9 ps, +10.6 ps | met | 668141a, run 018 |
+| macro clock ahead of the line-buffer registers | 35 to 65 ps, derived again for 625 ps | 51.2 to 57.3 ps at SS, 47.1 to 51.0 ps at FF (e) | 45.6 to 49.3, 38.8 to 41.6 ps | met | 668141a, run 018 |
+| line-buffer nets with a hold buffer | at most 10% | 0 of 2,880 | 70 of 2,880 | met | 668141a, run 018 |
+| SLVT share | at most 25% per level | tile 20.1%, top 20.7% of the final netlists' cells | 0% | met | 668141a, run 018 |
+| static IR drop | tile 0.4%, top 2.6%, sum 3% per rail | tile 0.27%, top 2.49% VDD, 1.63% VSS; sums 2.76% and 1.90% (e) | tile 0.28%, top 2.18% | met | d043748, run 018 |
+| clock slew at TT | at most 60 ps | tile 23.0 ps, top 23.5 ps | 48.3 ps | met | d043748, run 018 |
+| throughput and latency at 625 ps | 1.0 pixel per cycle, 23 cycles exactly | 1.0000, 23 cycles in every run | 1.0000, 23 | met | d043748, run 018 |
+| power on the workload | 3 mW a macro | 384.01 mW with 10.7 mW a macro; tile 7.20 mW (e) | 345.05 mW; tile 6.22 mW | open, see pending | d043748, run 018 |
+| tile outline and utilization | release's 40.554 x 80.190 um | the same outline, 78.1% placed, 76.7% final, routed with no violation | 71.2% placed | recorded | 668141a, run 018 |
+| die, rows, pins and pin order | the release's | identical, by the floorplan check against the release's placed DEFs |  | met | 668141a, run 018 |
+| equivalence | each netlist equal to the patched RTL | EQUIVALENT; tile 24.3 s, top 41.1 s |  | met | 668141a, run 018 |
+| scan shift and four-state simulation | every chain; no unknown control output | 28 chains shifted; four-state pass |  | met | 668141a, run 018 |
 
 Release 1.1 is commit 54f7fcd. It delivers the top of revision 1.1: the
 flare offset F (interface datasheet, sections 5.1 and 6.2) built by the
@@ -32,7 +67,7 @@ exactly; `make handoff-1.0` writes its views. `signoff/pending` lists what
 stays open. RTL freeze was declared at commit 3ee8a74; the released RTL has
 not changed since, and revision 1.1 changes it only through the ECO's patch.
 
-## Targets and results
+## Revision 1.1 targets and results
 
 Each figure names the commit and run that produced it. The runs are in
 [runs/runs.rst](runs/runs.rst). Timing figures are sign-off's, on extracted
@@ -95,7 +130,7 @@ outputs, and the ECO's patch carries the new expected outputs of
 | `tests/` | case generator and generated cases, model and own-check tests, planted faults |
 | `tb/` | self-checking testbench, simulation models of the macro and the clock gate |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO and GDS stages |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO and GDS stages; grade 1600 in `flow/grade.mk` |
 | `tools/` | synthesis script, tool commands, equivalence and simulation stages, tool notes ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `scripts/` | own checks (floorplan, flow gate, scan chains, IR sum, pin order) and the ECO's cone and frozen-table scripts |
@@ -123,12 +158,22 @@ through every chain and the four-state simulation after reset. It then
 runs the flare offset ECO on the released top: the patched model's tests,
 its bench, coverage and mutants, its layout stages, its early check, its
 frozen table against the stage reports, the flow gate, the floorplan check
-and the equivalence of its netlist to the patched RTL. `.ci/run` installs
+and the equivalence of its netlist to the patched RTL. Last it runs grade
+1600: `signoff run --only lock,design` at both grade levels, both levels
+through detailed routing to GDS, the early check of each placed DEF, the
+floorplan check against the release's placed DEFs, the flow gate, the SLVT
+share of each final netlist and the equivalence of each grade netlist to
+the patched RTL. The grade's RTL bench, coverage and mutants are not run
+again, because its sources are exactly those whose bench, coverage and
+mutants CI runs for `hrre_tile` and `hrre_top_flare`. `.ci/run` installs
 what it needs and calls it.
 
-`make signoff` rebuilds both levels and the ECO, runs the sign-off command
-on the tile, the released top and the ECO's top (`hrre_top_flare`), and runs
-the project's own checks on both tops. `make handoff` writes release 1.1,
+`make signoff` rebuilds both levels, the ECO and both grade levels, runs
+the sign-off command on the tile, the released top, the ECO's top
+(`hrre_top_flare`), the grade's tile and the grade's top, and runs the
+project's own checks on every top. `make signoff-1600` does the same for
+grade 1600 alone, and `make handoff-1600` writes release 1.2 into
+`build/handoff_1600/`, with each level's scan description. `make handoff` writes release 1.1,
 for each level under `build/handoff/LEVEL/`: the GDS, the netlist with and
 without fill and tap cells, SPEF, the LEF abstract, Liberty views at SS, TT
 and FF holding both modes' arcs, a stand-alone SDC of each mode and corner,
