@@ -41,7 +41,7 @@ sign-off's unless marked flow or flat.
 | line-buffer nets with a hold buffer | at most 10% | 0 of 2,880 | 70 of 2,880 | met | 668141a, run 018 |
 | SLVT share | at most 25% per level | tile 20.1%, top 20.7% of the final netlists' cells | 0% | met | 668141a, run 018 |
 | static IR drop | tile 0.4%, top 2.6%, sum 3% per rail | tile 0.27%, top 2.49% VDD, 1.63% VSS; sums 2.76% and 1.90% (e) | tile 0.28%, top 2.18% | met | d043748, run 018 |
-| clock slew at TT | at most 60 ps | tile 23.0 ps, top 23.5 ps | 48.3 ps | met | d043748, run 018 |
+| clock slew at TT | at most 60 ps | tile 23.0 ps, top 23.5 ps | tile 23.2 ps, top 22.6 ps | met | d043748, run 018 |
 | throughput and latency at 625 ps | 1.0 pixel per cycle, 23 cycles exactly | 1.0000, 23 cycles in every run | 1.0000, 23 | met | d043748, run 018 |
 | power on the workload | 3 mW a macro | 384.01 mW with 10.7 mW a macro; tile 7.20 mW (e) | 345.05 mW; tile 6.22 mW | open, see pending | d043748, run 018 |
 | tile outline and utilization | release's 40.554 x 80.190 um | the same outline, 78.1% placed, 76.7% final, routed with no violation | 71.2% placed | recorded | 668141a, run 018 |
