@@ -163,3 +163,7 @@ figures rest on the macro's typical view and are estimates.
 checkout with ``build/`` empty, so release 1.2 is not recorded. Release 1.0
 and the ECO were not signed off again here: their final netlists and DEFs
 rebuild bit for bit, and their GDS was written again after the merge fix.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of d043748 passed in
+3,128 s, beside the top's sign-off run, and rebuilt both grade netlists
+byte for byte as in the working build.
