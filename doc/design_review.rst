@@ -103,8 +103,9 @@ R17   faster adder and multiplier structures can      medium    the proof time i
       make the equivalence proofs overrun CI                    netlist and recorded; settings whose netlist        in the run table
                                                                 cannot be proved in CI's time are not used
 R18   two tiles named ``hrre_tile`` in one build      low       each top's read-back compares the tile merged into  the read-back of every top, seen to fail
-      could be mixed up without an error                        its GDS and the tile views its sessions read with   with the other release's tile
-                                                                the release's own tile files
+      could be mixed up without an error                        its GDS and the tile views its sessions read with   with the other release's tile, and with
+                                                                the release's own tile files, and each tile place   a top GDS from before the merge fix of
+                                                                in the GDS with the top's DEF                       run 018; ``tests/test_handoff_checks.py``
 R19   the bench at 625 ps cannot show a timing miss,  low       the 1.6 GHz claim rests on timing sign-off and      the timing checks of both grade levels and
       and repeating its RTL runs spends CI time on              flat timing; CI runs the bench, coverage and        flat timing at 625 ps
       fixed results                                             mutants once, for ``hrre_tile`` and

@@ -250,15 +250,17 @@ ifneq ($($(1)_BOXES),)
 # blocks
 # Both grades' tiles have the same ports and outline, so a level built or
 # read with the other grade's tile would pass every other check. The
-# level's GDS must hold exactly each block's GDS of the same release, its
-# database the block's abstract, and each of its sessions the block's
-# timing views.
+# level's GDS must hold exactly each block's GDS of the same release, each
+# place of it where and as the level's DEF puts it, its database the
+# block's abstract, and each of its sessions the block's timing views.
 $(HANDOFF_$(2))/$(1)/readback/blocks_layout.txt: $(HANDOFF_$(2))/$(1)/$(1).gds \
-  $(foreach block,$($(1)_BOXES),$(HANDOFF_$(2))/$(block)/$(block).gds) flow/readback_blocks.py
+  $(foreach block,$($(1)_BOXES),$(HANDOFF_$(2))/$(block)/$(block).gds $(HANDOFF_$(2))/$(block)/$(block).lef) \
+  $($(1)_SOURCE_$(2))/final.odb $(HANDOFF_$(2))/$(1)/logs/source.txt flow/readback_blocks.py
 	@mkdir -p $$(@D)
 	@echo "$(1) blocks in the layout, release $(2)"
-	@LEVEL=$(1) GDS=$$< BLOCKS='$($(1)_BOXES)' \
-	  BLOCK_GDS='$(foreach block,$($(1)_BOXES),$(HANDOFF_$(2))/$(block)/$(block).gds)' REPORT=$$@ \
+	@LEVEL=$(1) GDS=$$< BLOCKS='$($(1)_BOXES)' DEF=$($(1)_SOURCE_$(2))/final.def \
+	  BLOCK_GDS='$(foreach block,$($(1)_BOXES),$(HANDOFF_$(2))/$(block)/$(block).gds)' \
+	  BLOCK_LEFS='$(foreach block,$($(1)_BOXES),$(HANDOFF_$(2))/$(block)/$(block).lef)' REPORT=$$@ \
 	  $(KLAYOUT) -r flow/readback_blocks.py > $$(@D)/blocks_layout.log 2>&1 \
 	  || { cat $$(@D)/blocks_layout.log; rm -f $$@; exit 1; }
 
