@@ -30,6 +30,14 @@ HANDOFF_1.0          = $(BUILD)/handoff_1.0
 HANDOFF_BASE_1.2     = 1.0
 HANDOFF_BASE_1.1     = 1.0
 
+# The clock arrival that the stand-alone constraints resolve port delays
+# with (flow/handoff_sdc.tcl): releases 1.0 and 1.1 keep the mean over the
+# registers that they were released with, release 1.2 takes the arrival
+# at the mode's reference register.
+HANDOFF_ARRIVAL_1.2  = reference
+HANDOFF_ARRIVAL_1.1  = mean
+HANDOFF_ARRIVAL_1.0  = mean
+
 # source levels
 hrre_tile_SOURCE_1.2 = $(GRADE_TILE)
 hrre_tile_SOURCE_1.1 = $(BUILD)/hrre_tile
@@ -172,7 +180,7 @@ $(HANDOFF_$(2))/$(1)/$(1).%.sdc $(HANDOFF_$(2))/$(1)/logs/blocks.sdc.%.txt: \
 	@LEVEL=$(1) BUILD_DIR=$($(1)_SOURCE_$(2)) THREADS=$(THREADS) BOXES='$($(1)_BOXES)' \
 	  VT='$(call handoff_vt,$(1),$(2))' REPAIR_VT='$(call handoff_repair_vt,$(1),$(2))' \
 	  BLOCK_DIRS='$(call handoff_block_dirs,$(1),$(2))' \
-	  MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) \
+	  MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) ARRIVAL=$(HANDOFF_ARRIVAL_$(2)) \
 	  SDC=$($(1)_CONSTRAINTS_$(2)).$$(basename $$*).sdc HANDOFF_SDC=$(HANDOFF_$(2))/$(1)/$(1).$$*.sdc \
 	  ROUTING_LAYERS=$($(1)_MIN_ROUTING_LAYER)-$($(1)_MAX_ROUTING_LAYER) \
 	  SESSION=flow/handoff_sdc.tcl BLOCK_RECORD=$(HANDOFF_$(2))/$(1)/logs/blocks.sdc.$$*.txt \

@@ -11,6 +11,17 @@ set tag    $::env(CORNER)
 set output $::env(HANDOFF_SDC)
 set ::env(CORNERS) [string tolower $tag]
 
+# ARRIVAL says which clock arrival a port delay is resolved with: mean, the
+# mean over the level's registers (releases 1.0 and 1.1), or reference, the
+# arrival at the reference register that the mode's constraints time the
+# outside register at (release 1.2). That register is the one nearest the
+# mean, not the mean itself, and on the grade's top it sat 0.6 ps off it
+# (run 019), more than the read-back's tolerance.
+set arrival_at [expr {[info exists ::env(ARRIVAL)] ? $::env(ARRIVAL) : ""}]
+if {$arrival_at ni {mean reference}} {
+  error "handoff sdc: ARRIVAL is '$arrival_at', not mean or reference"
+}
+
 set design_input $::env(BUILD_DIR)/final.odb
 set clock_tree_built 1
 source flow/open.tcl
@@ -42,18 +53,33 @@ proc average {values} {
 # Measured after the parasitics are read, with the mode's derates, over
 # the clock's rising-edge registers. Macros and clock gates are left out.
 set arrivals [dict create]
+set references {}
 foreach line $lines {
   if {![regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> name clock]} continue
   set start [lindex [edge_arrival [get_property [get_clocks $clock] sources] $clock] 0]
 
   set early {}
   set late  {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
-    lassign [edge_arrival $pin $clock] pin_early pin_late
+  if {$arrival_at eq "reference"} {
+    # The helper that the mode's constraints call, asked again now that the
+    # parasitics are read, as sign-off reads them.
+    set outside [at_mean_arrival $clock]
+    if {![dict exists $outside -reference_pin]} {
+      error "handoff sdc: the mode's constraints time $clock from no reference register at $tag"
+    }
+    set reference [dict get $outside -reference_pin]
+    lassign [edge_arrival $reference $clock] pin_early pin_late
     lappend early [expr {$pin_early - $start}]
     lappend late  [expr {$pin_late - $start}]
+    lappend references "# $clock: reference register [get_full_name $reference]"
+  } else {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+      lassign [edge_arrival $pin $clock] pin_early pin_late
+      lappend early [expr {$pin_early - $start}]
+      lappend late  [expr {$pin_late - $start}]
+    }
   }
   if {![llength $early]} {
     error "handoff sdc: $clock reaches no register at $tag"
@@ -72,23 +98,38 @@ foreach line $lines {
 
   set values [list $clock [average $early] [average $late] [expr {$root_late - $root_early}]]
   dict set arrivals $name $values
-  puts [format "handoff sdc: %s at %s, %d registers, early %.1f, late %.1f, root %s spread %.1f ps" \
-    $clock $tag [llength $early] {*}[lrange $values 1 2] [get_full_name $root] [lindex $values 3]]
+  puts [format "handoff sdc: %s at %s, %s, early %.1f, late %.1f, root %s spread %.1f ps" $clock $tag \
+    [expr {$arrival_at eq "reference" ? "reference [get_full_name $reference]" : "[llength $early] registers"}] \
+    {*}[lrange $values 1 2] [get_full_name $root] [lindex $values 3]]
 }
 
 # ---------------------------------------------------------------- resolved lines
 # Each entry is the code and its trailing comment, which are put in columns
 # once every line is known.
-set note [list \
-  "# Each delay counts from the clock source at $tag. The mode's constraints" \
-  "# time the outside register at a reference register near the mean clock" \
-  "# arrival, which the timer takes late for an input's -max and an output's" \
-  "# -min, and early for the other two. Each number holds the mean of that" \
-  "# arrival over the registers. On output paths the timer also gives back the" \
-  "# early-late spread at the root of the tree, which the reference register" \
-  "# shares with every launching register, so output numbers take that credit." \
-  "# The arrival is resolved into the number for this corner rather than set" \
-  "# as clock latency, which would move the registers' clock as well."]
+if {$arrival_at eq "reference"} {
+  set note [concat [list \
+    "# Each delay counts from the clock source at $tag. The mode's constraints" \
+    "# time the outside register at a reference register, the register whose" \
+    "# clock arrival is nearest the mean, which the timer takes late for an" \
+    "# input's -max and an output's -min, and early for the other two. Each" \
+    "# number holds that arrival at the reference register. On output paths the" \
+    "# timer also gives back the early-late spread at the root of the tree," \
+    "# which the reference register shares with every launching register, so" \
+    "# output numbers take that credit. The arrival is resolved into the number" \
+    "# for this corner rather than set as clock latency, which would move the" \
+    "# registers' clock as well."] $references]
+} else {
+  set note [list \
+    "# Each delay counts from the clock source at $tag. The mode's constraints" \
+    "# time the outside register at a reference register near the mean clock" \
+    "# arrival, which the timer takes late for an input's -max and an output's" \
+    "# -min, and early for the other two. Each number holds the mean of that" \
+    "# arrival over the registers. On output paths the timer also gives back the" \
+    "# early-late spread at the root of the tree, which the reference register" \
+    "# shares with every launching register, so output numbers take that credit." \
+    "# The arrival is resolved into the number for this corner rather than set" \
+    "# as clock latency, which would move the registers' clock as well."]
+}
 
 set delay_pattern {^(set_(?:input|output)_delay)(\s+)\{\*\}\$(\w+)((?:\s+-[a-z_]+)*)\s+(-?[0-9.]+)\s+(.*)$}
 set helper_pattern {^\s*source\s|at_mean_arrival|mean_clock_arrival|/opt/signoff|\{\*\}\$}
