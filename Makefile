@@ -270,10 +270,11 @@ picture-top-1600: $(BUILD)/hrre_top_1600/final.def
 	  IMAGE=runs/top_1600_routed.png RESOLUTION=0.6 \
 	  $(OPENROAD) flow/picture.tcl > $(BUILD)/hrre_top_1600/logs/picture_routed.log 2>&1
 
-picture-flare: $(BUILD)/hrre_top_flare/final.def
-	BUILD_DIR=$(FLARE) BOXES=hrre_tile BLOCK_DIRS=$(BUILD)/hrre_tile VT='$(VT)' DEF=$< \
-	  IMAGE=runs/top_flare_windows.png RESOLUTION=0.4 AROUND='eco_flare_fill_*' \
-	  $(OPENROAD) flow/picture.tcl > $(FLARE)/logs/picture_windows.log 2>&1
+picture-flare: $(addprefix $(BUILD)/hrre_top_flare/,final.gds final.def reports/windows.txt)
+	GDS=$(FLARE)/final.gds DEF=$(FLARE)/final.def WINDOWS=$(FLARE)/reports/windows.txt \
+	  NEW_CELLS='$(FLARE)/reports/added_cells.txt $(FLARE)/reports/repair_cells.txt' NEW_FILL=eco_flare_fill_ \
+	  LEFS='$(FLARE_LEFS)' BLOCKS='$(hrre_top_BOXES)' THREADS=4 IMAGE=runs/top_flare_windows.png \
+	  $(KLAYOUT) -r flow/picture_windows.py
 
 # Keep every stamp and database that a chain of patterns builds.
 .SECONDARY:

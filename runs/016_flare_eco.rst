@@ -144,3 +144,20 @@ two more draws (seeds 1 and 2) caught their three flare mutants. Of 18
 mutants written by hand into the flare logic, 16 were caught; the two
 survivors drop the reset of the next and active copies, which no output can
 show, since a start of tile reloads both before any output pixel.
+
+6 Picture
+=========
+
+The picture below is drawn by ``make picture-flare`` from the ECO's GDS and
+DEF. It shows the whole top with each window of the placement in red and
+13 zoomed groups of them. The new logic cells are dark blue and the new
+fill light blue.
+
+.. image:: top_flare_windows.png
+
+The placement's 205 windows lie in the channel between the two rows of
+tiles, most of them at x 179 to 223 um and 407 to 430 um. The fill outside
+any window in the zoom of group H is the fill that repair took out around
+its own cells (1,721 names in ``reports/repair_removed_fill.txt``) and
+replaced afterwards. Those openings are not written to
+``reports/windows.txt``, so the picture shows them only by their fill.
