@@ -310,18 +310,21 @@ The grade is not a drop-in for test patterns or clock latency. Its chains
 are stitched again by location, so patterns must be made from its own scan
 description (``scan_chains.json`` in each level's hand-off folder), not
 from revision 1.1's. Its trees are built again, and the insertion delay to
-the top's port registers is later than revision 1.1's, as listed below
-(mean over the 46 port registers, final layouts).
+the top's port registers is later than revision 1.1's, as listed below.
+Each figure is the mean clock arrival from ``clk`` at the 37 registers on
+the paths of ``in_*`` and ``out_*``, from the read-back of each release's
+hand-off (run 019).
 
 ======  ================  ===========  ==========
 corner  revision 1.1      grade 1600   difference
 ======  ================  ===========  ==========
-SS      367.9 ps          385.5 ps     +17.6 ps
-FF      218.9 ps          231.9 ps     +13.0 ps
+SS      367.6 ps          386.1 ps     +18.5 ps
+TT      272.7 ps          288.0 ps     +15.3 ps
+FF      218.8 ps          232.4 ps     +13.6 ps
 ======  ================  ===========  ==========
 
 A chip tree balanced for revision 1.1 must therefore reach the grade's
-``clk`` pin about 18 ps earlier at SS and 13 ps earlier at FF, so that
+``clk`` pin about 18.5 ps earlier at SS and 13.6 ps earlier at FF, so that
 the grade's port registers clock where revision 1.1's did. Left as it is,
 the difference moves from the input side, which has 625 - 250 - 21 =
 354 ps, to the output side of the neighbours.
@@ -329,6 +332,17 @@ the difference moves from the input side, which has 625 - 250 - 21 =
 The grade's cells include SLVT cells, chosen by setup repair on failing
 paths only: 20.1% of the tile's cells and 20.7% of the top's. The grade's
 tile is placed at 78% of the release's outline.
+
+The grade's stand-alone SDCs resolve each port delay with the early and
+late clock arrival at the reference register of the mode's constraints,
+which each file names, rather than with the mean over the registers that
+releases 1.0 and 1.1 use. The reference register is the one nearest the
+mean, and on the grade's top it lies 0.6 ps from it, more than the
+read-back's tolerance of 0.5 ps. Read back against the mode's constraints,
+the grade's SDCs agree within 0.05 ps on every port of both levels, in
+both modes and at every corner (run 019). The read-back of every top also
+checks that each of the twelve tiles in its GDS stands at the origin and in
+the orientation that its DEF gives.
 
 11 Known limits
 ===============

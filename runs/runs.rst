@@ -8,7 +8,7 @@ Hornero-RRE: run table
 =======================
 
 Every run that decided something is listed below, with its record. Timing is
-at SS for setup and at FF for hold, 709 ps (625 ps in run 018), with 5% OCV and 21 ps of setup
+at SS for setup and at FF for hold, 709 ps (625 ps in run 018 and the grade rows of run 019), with 5% OCV and 21 ps of setup
 uncertainty. Before a level's clock tree the clocks are ideal and the
 parasitics are estimated from placement.
 
@@ -49,6 +49,11 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 018    668141a  both   grade flat        +1.1      0         +10.9      --        --     --          018_grade_1600.rst
 018    d3d5790  tile   grade PASS        +20.0     0         +1.2       0         0      2,375 um2   018_grade_1600.rst
 018    d043748  top    grade PASS        +4.2      0         +11.5      0         0      4,821 um2   018_grade_1600.rst
+019    edec440  tile   sign-off PASS     +11.8     0         +10.5      --        0      2,385 um2   019_release_1_2.rst
+019    edec440  top    sign-off PASS     +6.1      0         +12.2      --        0      4,555 um2   019_release_1_2.rst
+019    edec440  ECO    sign-off PASS     +5.7      0         +12.6      --        0      4,594 um2   019_release_1_2.rst
+019    edec440  tile   grade PASS        +20.0     0         +1.2       --        0      2,375 um2   019_release_1_2.rst
+019    edec440  top    grade PASS        +4.2      0         +11.5      --        0      4,821 um2   019_release_1_2.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 Run 016 is the flare offset ECO of revision 1.1 on the released top

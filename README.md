@@ -18,11 +18,15 @@ pins, die, tile outline and latency.
 
 Release 1.2 delivers grade 1600, built by `flow/grade.mk` from revision
 1.1's RTL (the released RTL with the ECO's patch) from synthesis, as the
-levels `hrre_tile_1600` and `hrre_top_1600`. `hrre_tile_1600` and `hrre_top_1600` give SIGNOFF PASS beside the locked limits at 625 ps (run 018, commits d3d5790 and d043748), and the grade's own checks pass. Release 1.2 has not yet been recorded from a clean checkout with `build/` empty, so it is signed off in the working build only. `make
-handoff-1600` writes its views. Release 1.0 and the flare offset ECO are
-built by the same scripts, which rebuild their final netlists and DEFs
-bit for bit (checked at 8 threads in this work), and they keep their
-sign-off results of run 017.
+levels `hrre_tile_1600` and `hrre_top_1600`. Release 1.2 was recorded
+from a clean checkout of commit edec440 with `build/` empty (run 019):
+`make signoff` passed, with SIGNOFF PASS at `hrre_tile_1600` and
+`hrre_top_1600` at 625 ps, at the released tile and top and at the ECO's
+top, and the own checks of every top. `make handoff-1600` then passed at
+commit dd718bf, which changes only the hand-off scripts, tests and
+documents. Grade 1600 is signed off. Release 1.0 and the flare offset ECO
+are built by the same scripts, and in run 019 they gave the sign-off
+figures of run 017 again.
 
 ## Grade 1600 targets and results
 
@@ -31,8 +35,8 @@ sign-off's unless marked flow or flat.
 
 | target | specification | grade 1600 | revision 1.1 | status | commit, run |
 |---|---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks beside the locked limits | SIGNOFF PASS | closed | d3d5790, run 018 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks beside the locked limits | SIGNOFF PASS (ECO top) | closed | d043748, run 018 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks beside the locked limits (run 018); again from a clean checkout (run 019) | SIGNOFF PASS | closed | d3d5790, run 018; edec440, run 019 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks beside the locked limits (run 018); again from a clean checkout (run 019) | SIGNOFF PASS (ECO top) | closed | d043748, run 018; edec440, run 019 |
 | core clock, tile, SS 0.63 V 100 C | 625 ps | setup +20.0 ps, hold +1.2 ps | 709 ps: +11.8 ps, +10.5 ps | met | d3d5790, run 018 |
 | core clock, top | 625 ps | setup +4.2 ps, hold +11.5 ps (e) | 709 ps: +5.7 ps, +12.6 ps | met | d043748, run 018 |
 | scan shift | 5.0 ns | tile hold +1.2 ps at FF, top met |  | met | d043748, run 018 |
@@ -48,6 +52,13 @@ sign-off's unless marked flow or flat.
 | die, rows, pins and pin order | the release's | identical, by the floorplan check against the release's placed DEFs |  | met | 668141a, run 018 |
 | equivalence | each netlist equal to the patched RTL | EQUIVALENT; tile 24.3 s, top 41.1 s |  | met | 668141a, run 018 |
 | scan shift and four-state simulation | every chain; no unknown control output | 28 chains shifted; four-state pass |  | met | 668141a, run 018 |
+| hand-off read-back | `make handoff-1600` passes | pin order equal to release 1.0's; each tile in the top's GDS the grade tile's layout, at its DEF place; SDCs within 0.05 ps of the mode constraints | SDCs within 0.20 ps | met | dd718bf, run 019 |
+| insertion delay to the port registers | recorded beside revision 1.1's | 386.1 ps at SS, 232.4 ps at FF | 367.6 ps, 218.8 ps | recorded | dd718bf, run 019 |
+
+The grade's thinnest margins are the tile's hold in scan shift at FF,
++1.2 ps on its `scan_in` path, and flat setup at SS, +1.1 ps on the top's
+`c16` path. Both are met at sign-off and in flat timing, and neither has
+room for a later change without timing it again.
 
 Release 1.1 is commit 54f7fcd. It delivers the top of revision 1.1: the
 flare offset F (interface datasheet, sections 5.1 and 6.2) built by the
@@ -178,7 +189,9 @@ for each level under `build/handoff/LEVEL/`: the GDS, the netlist with and
 without fill and tap cells, SPEF, the LEF abstract, Liberty views at SS, TT
 and FF holding both modes' arcs, a stand-alone SDC of each mode and corner,
 the pin order and a read-back report, which compares every hand-off SDC with
-its mode SDC and each pin order with release 1.0's. `make handoff-1.0`
+its mode SDC and each pin order with release 1.0's, and checks that each
+tile in a top's GDS is its release's tile, at the place and in the
+orientation that the top's DEF gives. `make handoff-1.0`
 writes release 1.0 into `build/handoff_1.0/`. [doc/integration.rst](doc/integration.rst)
 describes them for chip integration. A stage reruns only when the content of
 its inputs changes.
