@@ -112,6 +112,10 @@ and 218.8 ps from the same read-back.
   from its DEF place, which is the fault that sign-off's drc and lvs found
   in run 018.
 
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+cbf2e3e in 2,726 s, with 72 tests, the grade's flow to GDS and the grade's
+equivalence proofs (tile 14.6 s, top 30.2 s).
+
 What was not run: the clean checkout read no locked limits, so its lock
 check compared nothing. The hand-off ran at dd718bf and not at the commit
 of the sign-off run.
