@@ -23,6 +23,10 @@ hrre_tile_1600_NETLIST  = $(BUILD)/hrre_tile_1600/final.v
 hrre_top_1600_DATABASE  = $(BUILD)/hrre_top_1600/final.odb
 hrre_top_1600_NETLIST   = $(BUILD)/hrre_top_1600/final.v
 
+# The reserved header ECO's top is checked against revision 1.2's RTL.
+hrre_top_1600_reserved_DATABASE = $(BUILD)/hrre_top_1600_reserved/final.odb
+hrre_top_1600_reserved_NETLIST  = $(BUILD)/hrre_top_1600_reserved/final.v
+
 $(STAMPS)/6_netlist.md5: FORCE
 	$(call stamp,$(BUILD)/$*/6_dplace.odb flow/write_netlist.tcl,)
 
@@ -37,6 +41,7 @@ hrre_top_DESIGN  = design.json
 hrre_top_flare_DESIGN = eco/flare_offset/design.json
 hrre_tile_1600_DESIGN = designs/hrre_tile_1600.json
 hrre_top_1600_DESIGN  = designs/hrre_top_1600.json
+hrre_top_1600_reserved_DESIGN = eco/reserved_header/design.json
 
 # Module name of a level
 level_top = $(or $($(1)_TOP),$(1))
@@ -54,8 +59,8 @@ empty :=
 space := $(empty) $(empty)
 
 # ---------------------------------------------------------------- targets
-.PHONY: equivalence equivalence-flare equivalence-1600 eqcheck eqcheck-tile eqcheck-top eqcheck-top_flare \
-        eqcheck-tile_1600 eqcheck-top_1600
+.PHONY: equivalence equivalence-flare equivalence-1600 equivalence-reserved eqcheck eqcheck-tile eqcheck-top \
+        eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600 eqcheck-top_1600_reserved
 
 equivalence: eqcheck
 
@@ -65,10 +70,13 @@ equivalence-flare: eqcheck-top_flare
 # Both levels of grade 1600 against the patched RTL
 equivalence-1600: eqcheck-tile_1600 eqcheck-top_1600
 
+# The reserved header ECO's top against revision 1.2's RTL
+equivalence-reserved: eqcheck-top_1600_reserved
+
 eqcheck: eqcheck-tile eqcheck-top
 
 # A level without its database fails here, plainly.
-eqcheck-tile eqcheck-top eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600: eqcheck-%:
+eqcheck-tile eqcheck-top eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600 eqcheck-top_1600_reserved: eqcheck-%:
 	@test -f $(hrre_$*_DATABASE) || { echo "eqcheck-$*: $(hrre_$*_DATABASE) is missing, so hrre_$* has no netlist to check"; exit 1; }
 	@$(MAKE) --no-print-directory $(BUILD)/hrre_$*/eqcheck/pass
 
@@ -100,6 +108,7 @@ $(BUILD)/hrre_top/eqcheck/netlist.md5:  $(hrre_top_NETLIST)
 $(BUILD)/hrre_top_flare/eqcheck/netlist.md5: $(hrre_top_flare_NETLIST)
 $(BUILD)/hrre_tile_1600/eqcheck/netlist.md5: $(hrre_tile_1600_NETLIST)
 $(BUILD)/hrre_top_1600/eqcheck/netlist.md5: $(hrre_top_1600_NETLIST)
+$(BUILD)/hrre_top_1600_reserved/eqcheck/netlist.md5: $(hrre_top_1600_reserved_NETLIST)
 $(EQCHECK_DIR)/netlist.md5: FORCE
 	$(call stamp,$($*_NETLIST),)
 
