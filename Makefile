@@ -108,7 +108,7 @@ $(STAMPS)/2_floorplan.md5: $(BUILD)/%/1_synth.v FORCE
 	$(call stamp,$(@D)/1_synth.md5 $(LAYOUT_KIT) flow/floorplan.tcl $(wildcard flow/$*/*.tcl),$(LEVEL_VT) $($*_UTILIZATION))
 
 $(STAMPS)/3_scan.md5: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$(@D)/2_floorplan.md5 $(LAYOUT_KIT) flow/scan_swap.tcl,$(LEVEL_VT))
+	$(call stamp,$(@D)/2_floorplan.md5 $(LAYOUT_KIT) flow/scan_swap.tcl $(if $($*_SPARE_RADIUS),flow/spares.tcl),$(LEVEL_VT) $($*_SPARE_RADIUS))
 
 $(STAMPS)/4_gplace.md5: $(BUILD)/%/3_scan.odb FORCE
 	$(call stamp,$(@D)/3_scan.md5 $(LAYOUT_KIT) flow/global_place.tcl,$(LEVEL_VT) $($*_PLACE_DENSITY))
@@ -130,7 +130,8 @@ $(BUILD)/%/2_floorplan.odb: $(STAMPS)/2_floorplan.md5
 	$(call stage,2_floorplan,$(PNR) flow/floorplan.tcl)
 
 $(BUILD)/%/3_scan.odb: $(STAMPS)/3_scan.md5
-	$(call stage,3_scan,$(PNR) flow/scan_swap.tcl)
+	$(call stage,3_scan,SPARE_RADIUS=$($*_SPARE_RADIUS) SPARE_REGION=$($*_SPARE_REGION) SPARE_CLOCK=clk \
+	  $(PNR) flow/scan_swap.tcl)
 
 $(BUILD)/%/4_gplace.odb: $(STAMPS)/4_gplace.md5
 	$(call stage,4_gplace,$(PNR) flow/global_place.tcl)

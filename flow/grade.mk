@@ -102,7 +102,7 @@ GRADE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_2
              asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 
 .PHONY: grade-ci grade-bench-ci grade-early-ci grade-floorplan-check grade-flow-gate grade-vt-share \
-        grade-checks grade-own signoff-1600
+        grade-spare-check grade-checks grade-own signoff-1600
 
 # Constraints and design of both levels; the bench, coverage and mutants of
 # the same sources run for hrre_tile and hrre_top_flare.
@@ -128,12 +128,23 @@ grade-flow-gate: flow-1600
 	$(PYTHON) scripts/flow_gate.py signoff/pending $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/reports/7_report.rpt) \
 	  $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
 
+# Spare groups of each final layout: complete groups, their reach from
+# every logic cell, and tied inputs and unloaded outputs
+GRADE_SPARE_LEFS = $(GRADE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(GRADE_TILE_VIEW_DIR)/hrre_tile.lef
+
+grade-spare-check: flow-1600
+	$(PYTHON) scripts/spare_check.py $(GRADE_TILE)/final.def --lef $(GRADE_SPARE_LEFS) \
+	  --groups-min $(hrre_tile_1600_SPARE_GROUPS) --distance-max $(hrre_tile_1600_SPARE_RADIUS)
+	$(PYTHON) scripts/spare_check.py $(GRADE_TOP)/final.def --lef $(GRADE_SPARE_LEFS) \
+	  --groups-min $(hrre_top_1600_SPARE_GROUPS) --distance-max $(hrre_top_1600_SPARE_RADIUS)
+
 # SLVT share of each final netlist
 grade-vt-share: flow-1600
 	$(PYTHON) scripts/vt_share.py $(GRADE_TILE)/final.v
 	$(PYTHON) scripts/vt_share.py $(GRADE_TOP)/final.v
 
-grade-ci: grade-bench-ci flow-1600 grade-early-ci grade-floorplan-check grade-flow-gate grade-vt-share equivalence-1600
+grade-ci: grade-bench-ci flow-1600 grade-early-ci grade-floorplan-check grade-flow-gate grade-vt-share grade-spare-check \
+          equivalence-1600
 
 # ---------------------------------------------------------------- sign-off
 # The tile first, since the top's levels check reads its verdict. The own
@@ -153,5 +164,5 @@ grade-checks: flow-1600
 
 # The own checks that need no sign-off run
 grade-own: flow-1600
-	$(MAKE) --no-print-directory grade-floorplan-check grade-vt-share
+	$(MAKE) --no-print-directory grade-floorplan-check grade-vt-share grade-spare-check
 	$(GRADE_OWN) flat-timing scan-shift-sim four-state-sim-netlist

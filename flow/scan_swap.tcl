@@ -43,6 +43,9 @@ if {[llength $left]} {
 }
 puts "scan swap: $swapped flops replaced"
 
+# ---------------------------------------------------------------- spares
+if {[info exists ::env(SPARE_RADIUS)] && $::env(SPARE_RADIUS) ne ""} { source flow/spares.tcl }
+
 # The twins are new instances, so their supply pins join the grid here.
 global_connect
 

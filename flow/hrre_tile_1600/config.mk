@@ -25,3 +25,10 @@ hrre_tile_1600_REPAIR_VT_SHARE   = 0.24
 hrre_tile_1600_CLOCK_SKEW        = 20
 hrre_tile_1600_SETUP_MARGIN      = 0
 hrre_tile_1600_HOLD_MARGIN       = $(hrre_tile_HOLD_MARGIN)
+
+# ---------------------------------------------------------------- spares
+# A complete spare group within 15 um of every cell of the tile, which a
+# grid of 2 by 4 groups gives.
+hrre_tile_1600_SPARE_RADIUS      = 15
+hrre_tile_1600_SPARE_GROUPS      = 8
+hrre_tile_1600_SPARE_REGION      = tile

@@ -21,3 +21,9 @@ hrre_top_1600_HOLD_MARGIN       = $(hrre_top_HOLD_MARGIN)
 
 # ---------------------------------------------------------------- GDS
 hrre_top_1600_GDS_ALLOW_EMPTY   = $(hrre_top_GDS_ALLOW_EMPTY)
+
+# ---------------------------------------------------------------- spares
+# A complete spare group within 20 um of every cell of the top. The grid
+# and the channels beside the macro stacks take about 88 groups.
+hrre_top_1600_SPARE_RADIUS      = 20
+hrre_top_1600_SPARE_GROUPS      = 80
