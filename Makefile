@@ -287,6 +287,7 @@ picture-flare: $(addprefix $(BUILD)/hrre_top_flare/,final.gds final.def reports/
 include tools/equivalence.mk tools/simulation.mk flow/flat.mk
 include eco/flare_offset/eco.mk
 include flow/grade.mk
+include eco/reserved_header/eco.mk
 
 PYTHON    ?= python3
 SIGNOFF    = signoff
@@ -328,7 +329,7 @@ flow-gate: flow-ci
 	  $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
 
 ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim \
-    flare-ci grade-ci
+    flare-ci grade-ci reserved-ci
 
 # ---------------------------------------------------------------- flare offset ECO
 # The ECO runs on the released top: the patched model's tests, its bench,
@@ -369,17 +370,20 @@ SIGNOFF_OUT = $(BUILD)/signoff
 
 # The tile first, since the top's levels check reads the tile's verdict.
 # The flare offset ECO's top is signed off after the released top, then
-# grade 1600's tile and top. The project's own checks run on every top.
-signoff: flow-ci flare-gds flow-1600
+# base B's tile and top of grade 1600 and the reserved header ECO's top.
+# The project's own checks run on every top.
+signoff: flow-ci flare-gds flow-1600 reserved-gds
 	$(SIGNOFF) run signoff/hrre_tile.toml; tile=$$?; \
 	$(SIGNOFF) run signoff/hrre_top.toml; top=$$?; \
 	$(SIGNOFF) run $(FLARE_SIGNOFF); flare=$$?; \
 	$(SIGNOFF) run signoff/hrre_tile_1600.toml; grade_tile=$$?; \
 	$(SIGNOFF) run signoff/hrre_top_1600.toml; grade_top=$$?; \
+	$(SIGNOFF) run $(RESERVED_SIGNOFF); reserved=$$?; \
 	$(MAKE) --no-print-directory ir-sum floorplan-check flat-timing scan-shift-sim four-state-sim || exit 1; \
 	$(MAKE) --no-print-directory flare-checks || exit 1; \
 	$(MAKE) --no-print-directory grade-checks || exit 1; \
-	test $$tile -eq 0 -a $$top -eq 0 -a $$flare -eq 0 -a $$grade_tile -eq 0 -a $$grade_top -eq 0
+	$(MAKE) --no-print-directory reserved-checks || exit 1; \
+	test $$tile -eq 0 -a $$top -eq 0 -a $$flare -eq 0 -a $$grade_tile -eq 0 -a $$grade_top -eq 0 -a $$reserved -eq 0
 
 # Static drops of the two levels add per rail.
 ir-sum:

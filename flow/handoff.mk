@@ -18,56 +18,68 @@ SDC_TOLERANCE  = 0.5
 PHYSICAL_CELLS = (FILLER[a-z0-9]*|TAPCELL|DECAP[a-z0-9]*)_ASAP7_75t_[A-Z]+
 
 # ---------------------------------------------------------------- releases
-# Release 1.2 delivers grade 1600, release 1.1 the top of the flare offset
-# ECO and release 1.0 the released top. Each release is written to its own
-# folder, so all can be kept. Releases 1.0 and 1.1 hold the same tile,
-# release 1.2 the grade's own. The pins of every level must stay exactly
-# where and in the order that the base release put them.
-HANDOFF_RELEASES     = 1.2 1.1 1.0
-HANDOFF_1.2          = $(BUILD)/handoff_1600
+# Release 1.3 delivers grade 1600 with spares (base B) at both levels and
+# base B's top after the reserved header ECO (revision 1.2), release 1.1
+# the top of the flare offset ECO and release 1.0 the released top. Each
+# release is written to its own folder, so all can be kept. Releases 1.0
+# and 1.1 hold the same tile, release 1.3 base B's tile in both its parts.
+# The pins of every level must stay exactly where and in the order that
+# the base release put them. Release 1.2, grade 1600 without spares, is
+# written from its own commit.
+HANDOFF_RELEASES     = 1.3 1.3r 1.1 1.0
+HANDOFF_1.3          = $(BUILD)/handoff_1.3/base_b
+HANDOFF_1.3r         = $(BUILD)/handoff_1.3/revision_1.2
 HANDOFF_1.1          = $(BUILD)/handoff
 HANDOFF_1.0          = $(BUILD)/handoff_1.0
-HANDOFF_BASE_1.2     = 1.0
+HANDOFF_BASE_1.3     = 1.0
+HANDOFF_BASE_1.3r    = 1.0
 HANDOFF_BASE_1.1     = 1.0
 
 # The clock arrival that the stand-alone constraints resolve port delays
 # with (flow/handoff_sdc.tcl): releases 1.0 and 1.1 keep the mean over the
-# registers that they were released with, release 1.2 takes the arrival
+# registers that they were released with, release 1.3 takes the arrival
 # at the mode's reference register.
-HANDOFF_ARRIVAL_1.2  = reference
+HANDOFF_ARRIVAL_1.3  = reference
+HANDOFF_ARRIVAL_1.3r = reference
 HANDOFF_ARRIVAL_1.1  = mean
 HANDOFF_ARRIVAL_1.0  = mean
 
 # source levels
-hrre_tile_SOURCE_1.2 = $(GRADE_TILE)
-hrre_tile_SOURCE_1.1 = $(BUILD)/hrre_tile
-hrre_tile_SOURCE_1.0 = $(BUILD)/hrre_tile
-hrre_top_SOURCE_1.2  = $(BUILD)/hrre_top_1600
-hrre_top_SOURCE_1.1  = $(FLARE)
-hrre_top_SOURCE_1.0  = $(BUILD)/hrre_top
+hrre_tile_SOURCE_1.3  = $(GRADE_TILE)
+hrre_tile_SOURCE_1.3r = $(GRADE_TILE)
+hrre_tile_SOURCE_1.1  = $(BUILD)/hrre_tile
+hrre_tile_SOURCE_1.0  = $(BUILD)/hrre_tile
+hrre_top_SOURCE_1.3   = $(BUILD)/hrre_top_1600
+hrre_top_SOURCE_1.3r  = $(RESERVED)
+hrre_top_SOURCE_1.1   = $(FLARE)
+hrre_top_SOURCE_1.0   = $(BUILD)/hrre_top
 
 # port lists
-hrre_tile_PORTS_1.2  = $(FLARE_SRC)/rtl/hrre_tile.sv
-hrre_tile_PORTS_1.1  = rtl/hrre_tile.sv
-hrre_tile_PORTS_1.0  = rtl/hrre_tile.sv
-hrre_top_PORTS_1.2   = $(FLARE_SRC)/rtl/hrre_top.sv
-hrre_top_PORTS_1.1   = $(FLARE_SRC)/rtl/hrre_top.sv
-hrre_top_PORTS_1.0   = rtl/hrre_top.sv
+hrre_tile_PORTS_1.3   = $(FLARE_SRC)/rtl/hrre_tile.sv
+hrre_tile_PORTS_1.3r  = $(FLARE_SRC)/rtl/hrre_tile.sv
+hrre_tile_PORTS_1.1   = rtl/hrre_tile.sv
+hrre_tile_PORTS_1.0   = rtl/hrre_tile.sv
+hrre_top_PORTS_1.3    = $(FLARE_SRC)/rtl/hrre_top.sv
+hrre_top_PORTS_1.3r   = $(RESERVED_SRC)/rtl/hrre_top.sv
+hrre_top_PORTS_1.1    = $(FLARE_SRC)/rtl/hrre_top.sv
+hrre_top_PORTS_1.0    = rtl/hrre_top.sv
 
 # mode constraints, one file a mode: PREFIX.MODE.sdc
-hrre_tile_CONSTRAINTS_1.2 = constraints/hrre_tile_1600
-hrre_tile_CONSTRAINTS_1.1 = constraints/hrre_tile
-hrre_tile_CONSTRAINTS_1.0 = constraints/hrre_tile
-hrre_top_CONSTRAINTS_1.2  = constraints/hrre_top_1600
-hrre_top_CONSTRAINTS_1.1  = constraints/hrre_top
-hrre_top_CONSTRAINTS_1.0  = constraints/hrre_top
+hrre_tile_CONSTRAINTS_1.3  = constraints/hrre_tile_1600
+hrre_tile_CONSTRAINTS_1.3r = constraints/hrre_tile_1600
+hrre_tile_CONSTRAINTS_1.1  = constraints/hrre_tile
+hrre_tile_CONSTRAINTS_1.0  = constraints/hrre_tile
+hrre_top_CONSTRAINTS_1.3   = constraints/hrre_top_1600
+hrre_top_CONSTRAINTS_1.3r  = constraints/hrre_top_1600
+hrre_top_CONSTRAINTS_1.1   = constraints/hrre_top
+hrre_top_CONSTRAINTS_1.0   = constraints/hrre_top
 
 # Flavours of every session on a release's files. The grade's netlists hold
 # the SLVT cells of its timing repair, which must be read with the others.
-hrre_tile_VT_1.2        = $(hrre_tile_1600_VT)
-hrre_tile_REPAIR_VT_1.2 = $(hrre_tile_1600_REPAIR_VT)
-hrre_top_VT_1.2         = $(hrre_top_1600_VT)
-hrre_top_REPAIR_VT_1.2  = $(hrre_top_1600_REPAIR_VT)
+$(foreach release,1.3 1.3r,$(eval hrre_tile_VT_$(release) = $(hrre_tile_1600_VT)) \
+  $(eval hrre_tile_REPAIR_VT_$(release) = $(hrre_tile_1600_REPAIR_VT)) \
+  $(eval hrre_top_VT_$(release) = $(hrre_top_1600_VT)) \
+  $(eval hrre_top_REPAIR_VT_$(release) = $(hrre_top_1600_REPAIR_VT)))
 
 handoff_vt        = $(or $($(1)_VT_$(2)),$(VT))
 handoff_repair_vt = $($(1)_REPAIR_VT_$(2))
@@ -82,9 +94,10 @@ handoff_block_views = $(foreach block,$($(1)_BOXES),$($(block)_SOURCE_$(2))/view
 # reports.
 hrre_top_CLOCK_PORTS = in_* out_*
 
-# The ECO's and the grade's port lists come from the patched copy of the
+# The ECOs' and the grade's port lists come from the patched copies of the
 # RTL.
 $(FLARE_SRC)/rtl/hrre_top.sv $(FLARE_SRC)/rtl/hrre_tile.sv: $(FLARE_SRC)/patched.md5
+$(RESERVED_SRC)/rtl/hrre_top.sv: $(RESERVED_SRC)/patched.md5
 
 # ---------------------------------------------------------------- top views
 # The top's abstract and timing views are written from its final database,
@@ -307,15 +320,25 @@ endef
 $(foreach release,$(HANDOFF_RELEASES),$(foreach level,$(HANDOFF_LEVELS), \
   $(eval $(call handoff_level,$(level),$(release)))))
 
+# ---------------------------------------------------------------- base layers
+# Release 1.3 carries the committed digest of base B's base layers, which
+# a later metal-only fix must start from.
+HANDOFF_DIGESTS = $(addprefix $(BUILD)/handoff_1.3/base_layers/,$(notdir $(BASE_DIGEST_TILE) $(BASE_DIGEST_TOP)))
+
+$(HANDOFF_DIGESTS): $(BUILD)/handoff_1.3/base_layers/%: signoff/% $(RESERVED)/reports/0_start.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 # ---------------------------------------------------------------- targets
 # make handoff writes release 1.1 to $(BUILD)/handoff, make handoff-1.0
-# release 1.0 to $(BUILD)/handoff_1.0 and make handoff-1600 release 1.2,
-# grade 1600, to $(BUILD)/handoff_1600.
-.PHONY: handoff handoff-tile handoff-top handoff-1.0 handoff-1600
+# release 1.0 to $(BUILD)/handoff_1.0 and make handoff-1.3 release 1.3,
+# base B and revision 1.2, to $(BUILD)/handoff_1.3.
+.PHONY: handoff handoff-tile handoff-top handoff-1.0 handoff-1.3
 
 handoff: handoff-tile handoff-top
 
 handoff-tile: $(handoff_hrre_tile_1.1)
 handoff-top:  $(handoff_hrre_top_1.1)
 handoff-1.0:  $(handoff_hrre_tile_1.0) $(handoff_hrre_top_1.0)
-handoff-1600: $(handoff_hrre_tile_1.2) $(handoff_hrre_top_1.2)
+handoff-1.3:  $(handoff_hrre_tile_1.3) $(handoff_hrre_top_1.3) $(handoff_hrre_tile_1.3r) $(handoff_hrre_top_1.3r) \
+              $(HANDOFF_DIGESTS)

@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# hrre_top_1600_reserved.toml
+# Sign-off of base B's top after the reserved header ECO
+# ------------------------------------------------------------------
+
+include  = ["signoff/hrre_top_1600.limits.toml", "signoff/hrre_top.power.toml"]
+design   = "eco/reserved_header/design.json"
+patience = 4
+
+[files]
+synth = "build/hrre_top_1600_reserved/1_synth.v"
+def   = "build/hrre_top_1600_reserved/final.def"
+gds   = "build/hrre_top_1600_reserved/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hrre_top_1600.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/hrre_top_1600.scan_shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "hrre_tile"
+lef  = "build/hrre_tile_1600/views/hrre_tile.lef"
+gds  = "build/hrre_tile_1600/final.gds"
+lib  = { slow = "build/hrre_tile_1600/views/hrre_tile_SS.lib", typical = "build/hrre_tile_1600/views/hrre_tile_TT.lib", fast = "build/hrre_tile_1600/views/hrre_tile_FF.lib" }
+report = "build/signoff/hrre_tile_1600/report.json"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[fault]]
+patch = "tests/faults/flare_without_saturation.patch"
+fails = "bench"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_eol"]
+reason = "tiles are framed by counting pixels, and in_eol has no effect (interface datasheet, section 3.3)"
+
+# ---------------------------------------------------------------- frozen
+# A metal-only fix: base B's cells keep their masters and places, fill
+# included, and only the changed nets' wires and vias differ.
+[frozen]
+start  = "build/hrre_top_1600/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "The reserved header ECO rewires spare gates of base B and routes the nets whose pins it moved, on the signal layers M1 to M7 and their vias, with every cell in place."
+
+# ---------------------------------------------------------------- ECO goals
+# No cell is added, removed, resized or moved. The patch moves one load and
+# wires eight spare gates, which touches about 25 nets with their tie nets.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
+
+[[goal]]
+figure = "bench_latency_max_cycles"
+min    = 23
+max    = 23
