@@ -33,6 +33,12 @@ $(STAMPS)/6_netlist.md5: FORCE
 $(BUILD)/hrre_tile/6_dplace.v $(BUILD)/hrre_top/6_dplace.v: $(BUILD)/%/6_dplace.v: $(STAMPS)/6_netlist.md5
 	$(call stage,6_netlist,DATABASE=$(BUILD)/$*/6_dplace.odb NETLIST=$@ $(PNR) flow/write_netlist.tcl)
 
+# Levels with spare groups. Their unused spares have no function with scan
+# off, and the netlist copy leaves them out (drop_spares.py).
+hrre_tile_1600_SPARES         = 1
+hrre_top_1600_SPARES          = 1
+hrre_top_1600_reserved_SPARES = 1
+
 # ---------------------------------------------------------------- settings
 EQCHECK_THREADS  = 4
 EQCHECK_BUDGET   = 1800
@@ -84,7 +90,8 @@ eqcheck-tile eqcheck-top eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600 eq
 EQCHECK_DIR = $(BUILD)/%/eqcheck
 
 $(EQCHECK_DIR)/setup.md5: FORCE
-	$(call stamp,$($*_DESIGN) $(call design_files,$*) tools/equivalence.mk tools/eqcheck/job.yaml tools/eqcheck/drop_ports.py,$(VT) $($*_BOXES))
+	$(call stamp,$($*_DESIGN) $(call design_files,$*) tools/equivalence.mk tools/eqcheck/job.yaml tools/eqcheck/drop_ports.py \
+	  $(if $($*_SPARES),tools/eqcheck/drop_spares.py),$(VT) $($*_BOXES))
 
 $(EQCHECK_DIR)/job.yaml: $(EQCHECK_DIR)/setup.md5
 	@sed -e 's|@TOP@|$(call level_top,$*)|' \
@@ -115,6 +122,7 @@ $(EQCHECK_DIR)/netlist.md5: FORCE
 $(EQCHECK_DIR)/inputs/net.v: $(EQCHECK_DIR)/netlist.md5 $(EQCHECK_DIR)/job.yaml
 	@mkdir -p $(@D)
 	@$(PYTHON) tools/eqcheck/drop_ports.py $($*_NETLIST) $@ scan_out
+	@$(if $($*_SPARES),$(PYTHON) tools/eqcheck/drop_spares.py $@ $@.spares && mv $@.spares $@)
 
 # ---------------------------------------------------------------- check
 # eqcheck refuses paths through a symbolic link and inputs in its working
