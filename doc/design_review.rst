@@ -110,4 +110,24 @@ R19   the bench at 625 ps cannot show a timing miss,  low       the 1.6 GHz clai
       and repeating its RTL runs spends CI time on              flat timing; CI runs the bench, coverage and        flat timing at 625 ps
       fixed results                                             mutants once, for ``hrre_tile`` and
                                                                 ``hrre_top_flare``, whose sources are the grade's
+R20   a metal-only rewiring that left the old cone's  medium    the ECO rewires only at the old cone's boundary:    the structure, equiv and rtl checks of the
+      gates in place with their outputs open left               the old roots' loads move to the spare outputs,     ECO's sign-off, ``make
+      the next gate's input undriven, and a shared              every gate inside the old cone stays connected, a   equivalence-reserved`` (base B's netlist
+      header decode lost its driver                             gate with a load outside the changed cones is       against revision 1.2's RTL:
+                                                                never counted as replaced, the old root feeds the   NOT-EQUIVALENT),
+                                                                spare gate where the change is a new term, and a    ``tests/test_eco_spares.py`` with a shared
+                                                                root left without loads is listed by name           gate in the old cone
+                                                                (specification, section 15.4)
+R21   the frozen check compares the ECO with a        medium    release 1.3 commits a digest of base B's base       the ECO's start check, ``make
+      rebuild of base B, so a rebuild with cells on             layers at both levels, and the ECO stops before     reserved-start-probe`` (fails on base B
+      other sites would pass as metal-only                      its first stage on any difference (specification,   with one cell moved by one site),
+                                                                section 15.4)                                       ``tests/test_base_digest.py``
+R22   the grade's tile is placed at 78.1% (76.7%      medium    a listed miss in ``signoff/pending`` with release   the pending row ``tile_utilization`` and
+      final) against the required 70%, and the                  1.2's and base B's figures; the outline and die     the figures of runs 018 and 020
+      README called it recorded                                 stay, since a 70% tile would take about 29 um from
+                                                                the centre column (specification, section 15.2)
+R23   tying a spare flop's scan enable would stop     low       the spare flop's clock, scan enable, scan input     ``make grade-spare-check`` on both base B
+      its chain, and a check that wants every unused            and chain output are fixed connections, only D is   levels, scan shift through every chain,
+      output open fails on every chained spare flop             tied, and the spare check tests its output only     ``tests/test_spare_check.py``
+                                                                for loads beyond the chain
 ====  ==============================================  ========  ==================================================  ==========================================

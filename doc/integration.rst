@@ -344,7 +344,58 @@ both modes and at every corner (run 019). The read-back of every top also
 checks that each of the twelve tiles in its GDS stands at the origin and in
 the orientation that its DEF gives.
 
-11 Known limits
+11 Release 1.3 and metal-only fixes
+===================================
+
+Release 1.3 delivers grade 1600 rebuilt with spare cells (base B) and its
+top after revision 1.2, a metal-only ECO. ``make handoff-1.3`` writes base
+B's views of both levels into ``build/handoff_1.3/base_b/LEVEL/``, the
+revision 1.2 top with base B's tile into
+``build/handoff_1.3/revision_1.2/LEVEL/``, and the digests of base B's base
+layers into ``build/handoff_1.3/base_layers/``. Base B keeps grade 1600's
+ports, pin shapes, pin order, die, tile outline and latency, and its own
+scan description and clock insertion delay, as section 10 says of the
+grade. Revision 1.2 keeps every one of base B's cells, so its masks differ
+from base B's only in the metal and via layers.
+
+Base B carries 8 spare groups in the tile and 88 at the top, each with two
+inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a buffer, a
+scan flop and its tie-low cell (specification, section 15.1). A group lies
+within 15 um of every cell of the tile and 20 um of every cell of the top.
+Revision 1.2 used 8 gates of two groups in the west strip, and the spares
+left in each region are listed in the ECO's spare report
+(``reports/spares_used.txt`` of its build folder).
+
+A later fix to release 1.3 in metal alone is made as revision 1.2 was:
+
+* The base is the delivered one. Base B is rebuilt by ``make`` and its
+  final DEFs are compared with the committed digests
+  (``signoff/hrre_tile_1600.base.txt``, ``signoff/hrre_top_1600.base.txt``).
+  Any difference stops the fix, since its masks would then need new base
+  layers.
+* The change is a patch in ``eco/`` applied after the earlier patches to a
+  copy of the sources. The patched RTL is synthesized, and the registers
+  whose next state changes are found by name against base B's netlist.
+* Each new next state is written over its old root where that serves,
+  mapped onto the spare gate types, and placed on the nearest free spares.
+  The fix rewires only at the old cone's boundary, so every gate of the old
+  cone stays connected, and a root left without loads is listed by name in
+  the fix's sign-off configuration.
+* Only the changed nets are routed, on M1 to M7 and their vias, with every
+  cell in place. Setup and hold are met by the choice of spares, and spare
+  buffers are the only repair.
+* The fix is proved equal to its RTL and signed off with a frozen table
+  whose start is base B's final top and which keeps the ports, pins, pin
+  order, outline, clock tree and base layers.
+
+A metal-only fix may not add, remove, move or resize a cell, fill and taps
+included, change a port, pin or the clock tree, or use a spare flop's
+clock, scan enable, scan input or chain output, which are its fixed
+connections. A spare flop whose D is used stays on its chain, so the scan
+description does not change. A fix that needs more spares of one type than
+its region holds, or a flop that is not a spare, needs new base layers.
+
+12 Known limits
 ===============
 
 The line-buffer macro has a typical-only timing view, which is read at every

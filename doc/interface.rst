@@ -17,11 +17,14 @@ active-low reset, ``rst_n``. Every input is registered at the port, so the
 outputs depend only on the beats and the reset seen at the ports. There is
 no backpressure, and the input is never refused except during reset.
 
-This datasheet describes revision 1.1, which adds a programmable flare
-offset to every output intensity (sections 5.1, 6.2 and 7). Release 1.0
-has no flare offset and treats target 0x22 as an unknown target. A stream
-that never writes target 0x22 gives the same outputs from both revisions
-in every cycle.
+This datasheet describes revision 1.2. Revision 1.1 added a programmable
+flare offset to every output intensity (sections 5.1, 6.2 and 7). Release
+1.0 has no flare offset and treats target 0x22 as an unknown target, so a
+stream that never writes target 0x22 gives the same outputs from both
+revisions in every cycle. Revision 1.2 reserves configuration headers whose
+bits [7:5] are not all zero (section 5.1). A stream whose headers all have
+these bits at zero gives the same outputs from revisions 1.1 and 1.2 in
+every cycle.
 
 The sizing parameter ``TAPS`` is 5 in this release. Figures below that depend
 on it are given for 5, with the general rule where it matters. The halo is
@@ -206,7 +209,7 @@ that the header names. Both are beats with ``in_data[15]`` high.
 ==========  ==============  ==============================================
 word        in_data[15:14]  fields
 ==========  ==============  ==============================================
-header      11              target in [13:8], count in [4:0]; [7:5] ignored
+header      11              target in [13:8], count in [4:0]; [7:5] zero
 data        10              payload in [13:0]
 ==========  ==============  ==============================================
 
@@ -236,6 +239,12 @@ stand between the words of a packet. A data word with no open packet is a
 stray word and is discarded. A header that arrives while a packet is open
 closes it, and the words already written stay written. A header with count
 0 writes nothing.
+
+A header whose bits [7:5] are not all zero is reserved for a later packet
+format. It closes an open packet as every header does, and opens none, so
+its data words are stray words and are discarded whatever its target and
+count. Revisions 1.0 and 1.1 ignore bits [7:5] and take such a header as a
+valid one.
 
 5.2 When a packet takes effect
 ------------------------------

@@ -688,7 +688,157 @@ project's IR sum still holds each rail's sum to 3%. The release's IR map
 have grids of their own. The grade's grid is the release's, since both
 levels meet their shares with it.
 
-15 Risks
+15 Release 1.3: spares and revision 1.2
+=======================================
+
+Release 1.3 implements grade 1600 again with spare cells (base B) and makes
+revision 1.2 on base B's top as a metal-only ECO. Base B keeps the RTL of
+revision 1.1, the grade's constraints, limits, level names, ports, die, tile
+outline, pin order and latency. Only spare groups are added, and both levels
+are closed again from placement on. Release 1.2 is superseded as the
+grade's layout and is rebuilt from its own commit.
+
+15.1 Spare groups
+-----------------
+
+Each group holds the cells listed below, all LVT, in two abutting rows
+2.70 um wide, so that a group also fits the 3.9 um rows beside the macro
+stacks.
+
+=========  ==============  ======  =====================================================
+role       cell            count   connections
+=========  ==============  ======  =====================================================
+inv        INVx1           2       input tied low, output open
+nand       NAND2x1         2       inputs tied low, output open
+nor        NOR2x1          2       inputs tied low, output open
+aoi, oai   AOI22x1,        1 each  inputs tied low, output open
+           OAI22x1
+xor        XOR2x1          1       inputs tied low, output open
+buf        BUFx2           1       input tied low, output open
+flop       SDFHx1          1       D tied low; clock, scan enable, scan input and chain
+                                   output are fixed connections
+tie        TIELOx1         1       drives the group's tie net
+=========  ==============  ======  =====================================================
+
+A group's cells are named ``spare_<region>_<n>_<role>`` and its tie net
+``spare_<region>_<n>_low``, so that scripts and sign-off find them by
+query. The gates and the tie cell are placed FIXED and kept from the
+repairs by dont_touch. The flop is left free of dont_touch, since the tree
+builder stops on a dont_touch flop. It hangs ungated on the root clock, so
+the tree puts it on the nearest leaf, and the chain stitch takes it by
+location like every flop. A spare flop that a later fix uses therefore
+stays scanned, and the chains stay within one flop of each other.
+
+The groups are placed in the scan swap stage, after the floorplan and
+before global placement (``flow/spares.tcl``), so the logic places around
+them. A square grid of pitch r x 1.41 keeps every point of its cells
+within r of a cell's centre. Grid points that fall on no pair of free rows
+(blocks, macros, seams and halos) are dropped, or moved up to a quarter
+pitch to the nearest free rows. Groups are then added where row space is
+still further than r from every group, at the middle of the uncovered
+space. The figures are listed below.
+
+=======================================  ==============  ==============
+item                                     tile            top
+=======================================  ==============  ==============
+reach r from every logic cell            15 um           20 um
+grid                                     2 x 4, 21.2 um  16 x 7, 28.3 um
+groups from the grid, added              8, 0            76, 12
+groups by region                         8               centre 22,
+                                                         channels 28,
+                                                         middle 8, north
+                                                         8, south 8, west
+                                                         7, east 7
+spare area of the standard-cell area     0.46%           2.53%
+largest reach measured (run 020)         13.88 um        19.06 um
+=======================================  ==============  ==============
+
+The plan's figure of about 1% at the top is exceeded. The top's logic
+outside the centre column is spread thin along the eight unit channels,
+the middle channel and the north and south edges, where the 20 um reach
+needs a group about every 40 um, and the channels beside the macro stacks
+take 12 groups of their own. Each group is 1.39 um2, so the 88 groups take
+122 um2 of the top's 4,814 um2 of standard cells. A grid at the plan's 1%
+(about 35 groups) would leave the channels 35 to 40 um from a group.
+
+15.2 Base B closure
+-------------------
+
+Base B runs the grade's flow with the groups added. The shift-mode budget
+of ``scan_in`` (-20 ps at FF, section 14.2) is read by the tile's hold
+repairs in the clock tree and repair stages, since the functional
+constraints that the repairs read hold that input at 0 ps and sign-off
+found the first base B tile met by less than 0.1 ps there. The tile is
+placed at 78.3% of the release's outline, with the spares, against the
+required 70%. The outline can't grow: two tile rows take 160.4 um of the
+die's 177.9 um height, and a 70% tile at that height would take about
+29 um from the centre column, which routing sizes. The miss is listed in
+``signoff/pending``.
+
+15.3 Revision 1.2
+-----------------
+
+A configuration header whose bits [7:5] are not all zero is reserved
+(interface datasheet, section 5.1). In the parser, the next state of
+``packet_open`` on a header becomes ``count != 0`` and ``[7:5] == 0``, so a
+reserved header closes an open packet and opens none. No other register,
+port or cycle changes, and the latency stays 23. The patch
+``eco/reserved_header/reserved_header.patch`` applies after revision 1.1's
+to a copy of the RTL, model and cases. It adds the case
+``reserved_header`` and gives ``malformed`` new expected outputs, since
+its junk headers carry non-zero bits [7:5] and 13,571 of its 15,906 outputs
+change. The stimulus of every revision 1.1 case is unchanged, and the
+other ten give the same outputs.
+
+15.4 Metal-only ECO
+-------------------
+
+The ECO runs on base B's final top as level ``hrre_top_1600_reserved``
+(``eco/reserved_header/eco.mk``). No cell is added, removed, resized or
+moved, and the fill stays. Its stages are listed below.
+
+===============  ==========================================================================
+stage            action
+===============  ==========================================================================
+start            base B's rebuilt final DEFs are compared with the committed digests of
+                 their base layers, and any difference stops the ECO
+synthesis        the patched RTL is synthesized whole, with the grade's settings
+patch            every register of the parser is compared with base B's by name, over all
+                 values of its support; only ``packet_open`` differs. Its new next state is
+                 written as a function of the old root and the fewest other register
+                 outputs, mapped onto the spare gate types alone, and each gate placed on
+                 the nearest free spare (``scripts/eco_spares.py``)
+route            the spare inputs leave their tie nets, the old root's loads move to the
+                 patch output, and the nets whose pins changed are routed again with every
+                 cell in place
+final            final database, netlist, parasitics, the changed paths' timing, GDS
+===============  ==========================================================================
+
+The rewiring works only at the old cone's boundary. Every gate inside the
+old cone stays connected, so each of its nets keeps its driver, and a gate
+with a load outside the changed cones is never counted as replaced. Where
+the new function is the old one with a new term, as here, the old root
+stays and feeds the spare gates, and no root is left without loads. The
+new function is ``packet_open_next & ~(header & [7:5] != 0)``, which maps
+onto 8 spare gates (3 NAND2, 3 NOR2, 2 inverters) in two west-strip groups.
+Setup and hold are met by the choice of spares, with spare buffers as the
+only repair, and none was needed.
+
+A metal-only fix holds only for the base layers that were delivered.
+``scripts/base_digest.py`` writes each base B level's digest: the master,
+place and orientation of every instance, fill and taps included, as one
+sum for each 10 um band of the die, with the versions of the tools that
+built it (``signoff/hrre_tile_1600.base.txt`` and
+``signoff/hrre_top_1600.base.txt``, committed with release 1.3).
+
+The sign-off configuration ``signoff/hrre_top_1600_reserved.toml`` takes
+the grade top's locked limits and a frozen table whose start is base B's
+final top. It keeps the ports, pins, pin order, outline, clock tree and
+base layers, and names M1 to M7 and their vias as the layers the ECO
+changes. Its goals allow no cell added, removed, resized or moved, bound
+the nets routed again to 60 and hold the latency at 23.
+
+16 Risks
 ========
 
 The risks named in the requirements are met as listed below.
