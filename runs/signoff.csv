@@ -15,18 +15,18 @@ hrre_tile,timed_endpoints,8542
 hrre_tile,wire_length_um,61521.5
 hrre_tile_1600,bench_latency_max_cycles,23
 hrre_tile_1600,bench_pixels_per_cycle,1
-hrre_tile_1600,cell_area_um2,2375.26
+hrre_tile_1600,cell_area_um2,2406.62
 hrre_tile_1600,core_area_um2,3122.79
 hrre_tile_1600,die_area_um2,3252.03
 hrre_tile_1600,excepted_endpoints,0
 hrre_tile_1600,exceptions,2
-hrre_tile_1600,hold_slack_ns,0.00121
+hrre_tile_1600,hold_slack_ns,0.01065
 hrre_tile_1600,period_ns,0.625
-hrre_tile_1600,power_mw,7.19546
-hrre_tile_1600,setup_slack_ns,0.020019
+hrre_tile_1600,power_mw,7.2126
+hrre_tile_1600,setup_slack_ns,0.007459
 hrre_tile_1600,synth_cells,15748
-hrre_tile_1600,timed_endpoints,8542
-hrre_tile_1600,wire_length_um,64295.1
+hrre_tile_1600,timed_endpoints,8558
+hrre_tile_1600,wire_length_um,63306.8
 hrre_top,bench_latency_max_cycles,23
 hrre_top,bench_pixels_per_cycle,1
 hrre_top,cell_area_um2,4554.68

@@ -11,7 +11,8 @@
 # tile's delay, from its own final report, less the branch's delay from the
 # tile's clk pin to the macro clock pins, both at nominal delay.
 set offset_range {35.0 65.0}
-set head_cells   [lmap size {12f 6f 4 3 2} { string cat BUFx${size}_ASAP7_75t_$branch_vt }]
+if {![info exists head_sizes]} { set head_sizes {12f 6f 4 3 2} }
+set head_cells   [lmap size $head_sizes { string cat BUFx${size}_ASAP7_75t_$branch_vt }]
 
 set tile_delay [dict create]
 set channel [open [lindex $block_dirs [lsearch $blocks hrre_tile]]/reports/line_buffer_clock.txt]
