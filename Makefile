@@ -277,6 +277,17 @@ picture-flare: $(addprefix $(BUILD)/hrre_top_flare/,final.gds final.def reports/
 	  LEFS='$(FLARE_LEFS)' BLOCKS='$(hrre_top_BOXES)' THREADS=4 IMAGE=runs/top_flare_windows.png \
 	  $(KLAYOUT) -r flow/picture_windows.py
 
+# Base B's top with its spare groups for the README, and the reserved
+# header ECO's top around its used spares for its run record.
+picture-spares-1600: $(addprefix $(BUILD)/hrre_top_1600/,final.gds final.def)
+	GDS=$(BASE_TOP)/final.gds DEF=$(BASE_TOP)/final.def LEFS='$(RESERVED_LEFS)' BLOCKS='$(hrre_top_BOXES)' \
+	  THREADS=4 IMAGE=runs/top_1600_spares.png $(KLAYOUT) -r flow/picture_spares.py
+
+picture-reserved: $(addprefix $(BUILD)/hrre_top_1600_reserved/,final.gds final.def reports/2_spares.txt)
+	GDS=$(RESERVED)/final.gds DEF=$(RESERVED)/final.def USED=$(RESERVED)/reports/2_spares.txt \
+	  NEW_NETS=reserved_eco_net_ LEFS='$(RESERVED_LEFS)' BLOCKS='$(hrre_top_BOXES)' THREADS=4 \
+	  IMAGE=runs/top_reserved_spares.png $(KLAYOUT) -r flow/picture_spares.py
+
 # Keep every stamp and database that a chain of patterns builds.
 .SECONDARY:
 
