@@ -342,6 +342,28 @@ flow-gate: flow-ci
 ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim \
     flare-ci grade-ci reserved-ci
 
+# The same checks in two runs side by side: the model tests and benches,
+# which read only sources, beside the layouts and their checks, each run
+# in its own order. The patched sources come first, since both read them.
+CI_BENCHES = test-model bench-ci flare-bench-ci grade-bench-ci reserved-bench-ci
+CI_LAYOUTS = flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim \
+             flare-gds flare-early-ci flare-frozen-check flare-flow-gate flare-floorplan-check equivalence-flare \
+             flow-1600 grade-early-ci grade-floorplan-check grade-flow-gate grade-vt-share grade-spare-check \
+             equivalence-1600 \
+             reserved-gds reserved-start-probe reserved-early-ci reserved-frozen-check reserved-flow-gate \
+             reserved-spare-check equivalence-reserved
+
+.PHONY: ci-parallel ci-benches ci-layouts
+ci-parallel:
+	$(MAKE) --no-print-directory flare-src reserved-src
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-benches ci-layouts
+
+ci-benches:
+	$(MAKE) --no-print-directory -j1 $(CI_BENCHES)
+
+ci-layouts:
+	$(MAKE) --no-print-directory -j1 $(CI_LAYOUTS)
+
 # ---------------------------------------------------------------- flare offset ECO
 # The ECO runs on the released top: the patched model's tests, its bench,
 # coverage and mutants, its layout stages, its early check, its frozen
