@@ -358,6 +358,23 @@ scan description and clock insertion delay, as section 10 says of the
 grade. Revision 1.2 keeps every one of base B's cells, so its masks differ
 from base B's only in the metal and via layers.
 
+Base B's top tree was built again, with the spare flops among its sinks,
+so its insertion delay differs from release 1.2's, as listed below for the
+37 registers on the paths of ``in_*`` and ``out_*`` (read-back of each
+release's hand-off, runs 019 and 020). Revision 1.2 keeps base B's tree.
+
+======  ===========  ===========  ==========
+corner  release 1.2  base B       difference
+======  ===========  ===========  ==========
+SS      386.1 ps     431.3 ps     +45.2 ps
+TT      288.0 ps     320.2 ps     +32.2 ps
+FF      232.4 ps     257.2 ps     +24.8 ps
+======  ===========  ===========  ==========
+
+A chip tree balanced for release 1.2 must reach base B's ``clk`` pin that
+much earlier. Base B's chains are stitched again too, so its patterns are
+made from its own scan description.
+
 Base B carries 8 spare groups in the tile and 88 at the top, each with two
 inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a buffer, a
 scan flop and its tie-low cell (specification, section 15.1). A group lies

@@ -166,3 +166,18 @@ grade-checks: flow-1600
 grade-own: flow-1600
 	$(MAKE) --no-print-directory grade-floorplan-check grade-vt-share grade-spare-check
 	$(GRADE_OWN) flat-timing scan-shift-sim four-state-sim-netlist
+
+# ---------------------------------------------------------------- parser registers
+# The parser's packet-state registers, where a metal-only fix of the
+# configuration format lands, on base B's final top.
+PARSER_REGISTERS = u_parser.packet_open* u_parser.target* u_parser.count* u_parser.item*
+
+.PHONY: parser-slack-1600
+parser-slack-1600: $(GRADE_TOP)/final.odb
+	LEVEL=hrre_top_1600 MODULE=hrre_top BUILD_DIR=$(GRADE_TOP) THREADS=$(THREADS) SDC=$(hrre_top_1600_SDC) \
+	  VT='$(hrre_top_1600_VT)' REPAIR_VT='$(hrre_top_1600_REPAIR_VT)' BOXES=hrre_tile BLOCK_DIRS=$(GRADE_TILE) \
+	  CORNERS='ss ff' ROUTING_LAYERS=$(hrre_top_1600_MIN_ROUTING_LAYER)-$(hrre_top_1600_MAX_ROUTING_LAYER) \
+	  REGISTERS='$(PARSER_REGISTERS)' REPORT=$(GRADE_TOP)/reports/parser_slack.txt \
+	  $(PNR) flow/register_slack.tcl > $(GRADE_TOP)/logs/parser_slack.log 2>&1 \
+	  || { tail -n 20 $(GRADE_TOP)/logs/parser_slack.log; exit 1; }
+	@cat $(GRADE_TOP)/reports/parser_slack.txt

@@ -43,18 +43,18 @@ hrre_top,timed_endpoints,18068
 hrre_top,wire_length_um,251708
 hrre_top_1600,bench_latency_max_cycles,23
 hrre_top_1600,bench_pixels_per_cycle,1
-hrre_top_1600,cell_area_um2,4821.24
+hrre_top_1600,cell_area_um2,4808.19
 hrre_top_1600,core_area_um2,78500.2
 hrre_top_1600,die_area_um2,79171.7
 hrre_top_1600,excepted_endpoints,0
 hrre_top_1600,exceptions,2
-hrre_top_1600,hold_slack_ns,0.011514
+hrre_top_1600,hold_slack_ns,0.010726
 hrre_top_1600,period_ns,0.625
-hrre_top_1600,power_mw,384.006
-hrre_top_1600,setup_slack_ns,0.004171
+hrre_top_1600,power_mw,385.544
+hrre_top_1600,setup_slack_ns,0.022144
 hrre_top_1600,synth_cells,28647
-hrre_top_1600,timed_endpoints,18262
-hrre_top_1600,wire_length_um,265262
+hrre_top_1600,timed_endpoints,18438
+hrre_top_1600,wire_length_um,283763
 hrre_top_flare,bench_latency_max_cycles,23
 hrre_top_flare,bench_pixels_per_cycle,1
 hrre_top_flare,cell_area_um2,4593.94
