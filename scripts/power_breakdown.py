@@ -19,6 +19,7 @@ COLUMNS   = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "tota
 LINE_BUFFER = "fakeregfile_128x64"
 FLOP        = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 UNIT        = re.compile(r"^(u_\w+)\.")
+SPARE       = re.compile(r"^spare_[a-z]+_\d+_[a-z]+\d?$")
 
 # ---------------------------------------------------------------- classes
 # Cells first, then instance names. The clock tree takes the tree builder's
@@ -37,7 +38,7 @@ BY_NAME = [
     (re.compile(r"^(_\d+_|remap\d+)$"),                                              "combinational logic"),
 ]
 ORDER = ["line-buffer macros", "line-buffer macro allowance", "tiles", "clock tree", "registers",
-         "hold buffers", "repair buffers", "scan buffers", "tie cells", "combinational logic",
+         "hold buffers", "repair buffers", "scan buffers", "tie cells", "spare cells", "combinational logic",
          "fill and tap cells"]
 
 
@@ -109,6 +110,9 @@ def read_instances(folder):
 
 # ---------------------------------------------------------------- classify
 def classify(instance, cell):
+    # Spare groups, used or not, count apart, tie cells and flops included.
+    if SPARE.match(instance):
+        return "spare cells"
     for pattern, name in BY_CELL:
         if pattern.match(cell):
             return name
