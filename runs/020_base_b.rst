@@ -170,7 +170,28 @@ check, scan shift through all 28 chains and the four-state start pass.
 The equivalence check proves both levels equal to revision 1.1's RTL, with
 the unused spares left out of the netlist copy (16.4 s tile, 32.0 s top).
 
-6 Hand-off
+6 Power
+=======
+
+The power of base B's top on the workload by class
+(``scripts/power_breakdown.py``) is listed below, in mW. The 88 spare
+groups take 0.18 mW, and the clock tree 7.61 mW against release 1.2's
+6.07 mW, with the spare flops among its sinks. All figures rest on the
+macro's typical view and are estimates.
+
+::
+
+   line-buffer macros                    24    206.606      0.061      3.094    209.761   54.41
+   line-buffer macro allowance           24          -          -          -     72.000   18.67
+   tiles                                 12     59.523     26.399      0.629     86.551   22.45
+   clock tree                           535      4.004      3.603      0.002      7.609    1.97
+   hold buffers                       2,830      0.236      0.150      0.004      0.390    0.10
+   repair buffers                     6,308      0.480      1.008      0.018      1.506    0.39
+   spare cells                        1,056      0.177      0.000      0.001      0.178    0.05
+   combinational logic               25,695      1.045      1.172      0.080      2.298    0.60
+   sum of classes                   748,540                                     385.544
+
+7 Hand-off
 ==========
 
 ``make handoff-1.3`` wrote and read back base B's views. The pin order of

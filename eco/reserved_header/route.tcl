@@ -13,12 +13,15 @@ set reports $build/reports
 file mkdir $reports
 
 # ---------------------------------------------------------------- start
-# Pin counts of every net before the edits. A moved pin changes the count
-# of the net it leaves and of the net it joins, so the nets to route again
-# are those whose count changed and those that are new.
+# The pins of every net before the edits. The nets to route again are
+# those whose pins changed and those that are new. A net can lose one pin
+# and gain another, so the pins themselves are compared, not their count.
+proc net_pins {net} {
+  lsort [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+}
 set pins_before [dict create]
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
+  dict set pins_before [$net getName] [net_pins $net]
 }
 set cells_before [llength [$block getInsts]]
 
@@ -40,7 +43,7 @@ source $build/rewire.tcl
 set changed [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
     dict set changed $name $net
   }
 }
