@@ -148,6 +148,13 @@ Both levels gave SIGNOFF PASS with ``--record`` at d043bb9:
    figures: ... power_mw=385.54 period_ns=0.625 setup_slack_ns=0.022144 hold_slack_ns=0.010726 ...
    SIGNOFF PASS hrre_top_1600: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
+The project's IR sum of the two levels holds each rail within 3%:
+
+::
+
+   pass VDD: tile 0.194 % + top 2.500 % = 2.694 % (at most 3.0)
+   pass VSS: tile 0.218 % + top 1.635 % = 1.853 % (at most 3.0)
+
 The structure check passed on both levels with the tied inputs and open
 outputs of the spares, so no allowance was needed for them.
 

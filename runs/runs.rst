@@ -8,7 +8,7 @@ Hornero-RRE: run table
 =======================
 
 Every run that decided something is listed below, with its record. Timing is
-at SS for setup and at FF for hold, 709 ps (625 ps in run 018 and the grade rows of run 019), with 5% OCV and 21 ps of setup
+at SS for setup and at FF for hold, 709 ps (625 ps in runs 018, 020 and 021 and the grade rows of run 019), with 5% OCV and 21 ps of setup
 uncertainty. Before a level's clock tree the clocks are ideal and the
 parasitics are estimated from placement.
 
@@ -54,7 +54,21 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 019    edec440  ECO    sign-off PASS     +5.7      0         +12.6      --        0      4,594 um2   019_release_1_2.rst
 019    edec440  tile   grade PASS        +20.0     0         +1.2       --        0      2,375 um2   019_release_1_2.rst
 019    edec440  top    grade PASS        +4.2      0         +11.5      --        0      4,821 um2   019_release_1_2.rst
+020    --       tile   base B run 2      +18.1     0         +0.05      0         0      2,407 um2   020_base_b.rst
+020    --       top    base B run 3      +10.2     0         +10.4      0         0      --          020_base_b.rst
+020    d043bb9  top    base B run 4      +10.2     0         +10.4      0         0      --          020_base_b.rst
+020    d043bb9  both   base B flat       +14.7     0         +10.4      --        --     --          020_base_b.rst
+020    d043bb9  tile   base B PASS       +7.5      0         +10.7      0         0      2,407 um2   020_base_b.rst
+020    d043bb9  top    base B PASS       +22.1     0         +10.7      0         0      4,808 um2   020_base_b.rst
+021    d560788  ECO    rev 1.2 GDS       +10.2     0         +10.4      0         0      --          021_reserved_eco.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
+
+Runs 020 and 021 are release 1.3: base B, grade 1600 with spare groups,
+and revision 1.2 on its top (level ``hrre_top_1600_reserved``). Base B's
+run 2 row gives sign-off's tile, and its run 3 and 4 rows the flow's
+top, whose flat timing failed its hold-buffer bound in run 3. The ECO's GDS
+row gives the flow's extraction of the whole top; its changed paths have
++153.2 ps of setup and +49.1 ps of hold.
 
 Run 016 is the flare offset ECO of revision 1.1 on the released top
 (level ``hrre_top_flare``); its GDS row gives the flow's extraction. Run
