@@ -834,9 +834,11 @@ built it (``signoff/hrre_tile_1600.base.txt`` and
 The sign-off configuration ``signoff/hrre_top_1600_reserved.toml`` takes
 the grade top's locked limits and a frozen table whose start is base B's
 final top. It keeps the ports, pins, pin order, outline, clock tree and
-base layers, and names M1 to M7 and their vias as the layers the ECO
-changes. Its goals allow no cell added, removed, resized or moved, bound
-the nets routed again to 60 and hold the latency at 23.
+base layers. The ECO routes its changed nets on M1 to M6 and the vias
+between them, so the table holds M7 to M9 and their vias unchanged too,
+which keeps the power grid's straps. Its goals allow no cell added,
+removed, resized or moved, bound the nets routed again to 60 and hold the
+latency at 23.
 
 16 Risks
 ========

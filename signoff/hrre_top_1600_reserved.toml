@@ -48,12 +48,13 @@ reason = "tiles are framed by counting pixels, and in_eol has no effect (interfa
 
 # ---------------------------------------------------------------- frozen
 # A metal-only fix: base B's cells keep their masters and places, fill
-# included, and only the changed nets' wires and vias differ.
+# included. The ECO routes its changed nets on M1 to M6 and the vias V1 to
+# V5 between them, so the layers above are held unchanged too.
 [frozen]
 start  = "build/hrre_top_1600/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "The reserved header ECO rewires spare gates of base B and routes the nets whose pins it moved, on the signal layers M1 to M7 and their vias, with every cell in place."
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "The reserved header ECO rewires spare gates of base B and routes the 17 nets whose pins it moved on M1 to M6 and the vias V1 to V5, with every cell in place; M7 to M9, their vias and the power grid stay as base B delivered them."
 
 # ---------------------------------------------------------------- ECO goals
 # No cell is added, removed, resized or moved. The patch moves one load and
