@@ -55,6 +55,20 @@ hrre_top_1600,setup_slack_ns,0.022144
 hrre_top_1600,synth_cells,28647
 hrre_top_1600,timed_endpoints,18438
 hrre_top_1600,wire_length_um,283763
+hrre_top_1600_reserved,bench_latency_max_cycles,23
+hrre_top_1600_reserved,bench_pixels_per_cycle,1
+hrre_top_1600_reserved,cell_area_um2,4808.19
+hrre_top_1600_reserved,core_area_um2,78500.2
+hrre_top_1600_reserved,die_area_um2,79171.7
+hrre_top_1600_reserved,excepted_endpoints,0
+hrre_top_1600_reserved,exceptions,2
+hrre_top_1600_reserved,hold_slack_ns,0.010726
+hrre_top_1600_reserved,period_ns,0.625
+hrre_top_1600_reserved,power_mw,385.545
+hrre_top_1600_reserved,setup_slack_ns,0.022144
+hrre_top_1600_reserved,synth_cells,27530
+hrre_top_1600_reserved,timed_endpoints,18438
+hrre_top_1600_reserved,wire_length_um,283882
 hrre_top_flare,bench_latency_max_cycles,23
 hrre_top_flare,bench_pixels_per_cycle,1
 hrre_top_flare,cell_area_um2,4593.94

@@ -37,8 +37,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The planted fault undoes revision 1.2's new term, which only the
+# reserved header case can show.
 [[fault]]
-patch = "tests/faults/flare_without_saturation.patch"
+patch = "tests/faults/reserved_header_opens.patch"
 fails = "bench"
 
 [[allow]]

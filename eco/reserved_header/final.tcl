@@ -49,8 +49,9 @@ foreach {label value} [list "unconstrained endpoints" $unconstrained \
 close $channel
 
 # ---------------------------------------------------------------- final views
+# Base B's fill has the flavours of its cells, the repair's SLVT among them.
 set fillers {}
-foreach vt [lsort -unique [list $primary $branch_vt]] {
+foreach vt [lsort -unique [concat $primary $branch_vt $repair_vts]] {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 write_db      $build/final.odb
