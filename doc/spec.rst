@@ -727,7 +727,11 @@ repairs by dont_touch. The flop is left free of dont_touch, since the tree
 builder stops on a dont_touch flop. It hangs ungated on the root clock, so
 the tree puts it on the nearest leaf, and the chain stitch takes it by
 location like every flop. A spare flop that a later fix uses therefore
-stays scanned, and the chains stay within one flop of each other.
+stays scanned, and the chains stay within one flop of each other. The
+sign-off's structure check passes with the spares' tied inputs and open
+outputs, so no allowance names them. The equivalence check leaves the
+unused spares out of its copy of the netlist, since they have no function
+with scan off, and keeps those that an ECO wired.
 
 The groups are placed in the scan swap stage, after the floorplan and
 before global placement (``flow/spares.tcl``), so the logic places around
