@@ -67,6 +67,11 @@ buildable from its own commit. In a checkout of commit edec440,
 ``make handoff-1600`` writes its hand-off into ``build/handoff_1600/``,
 with each level's scan description.
 
+A fresh clone of commit edec440, with ``build/`` empty, ran ``make
+THREADS=8 flow-1600`` after release 1.3's base B was built, and its final
+netlists and DEFs of both grade levels equal those of run 019 byte for byte
+(run 021).
+
 2.2 Targets and results
 -----------------------
 

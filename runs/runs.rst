@@ -61,6 +61,7 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 020    d043bb9  tile   base B PASS       +7.5      0         +10.7      0         0      2,407 um2   020_base_b.rst
 020    d043bb9  top    base B PASS       +22.1     0         +10.7      0         0      4,808 um2   020_base_b.rst
 021    d560788  ECO    rev 1.2 GDS       +10.2     0         +10.4      0         0      --          021_reserved_eco.rst
+021    7d92c50  ECO    rev 1.2 PASS      +22.1     0         +10.7      --        0      4,808 um2   021_reserved_eco.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 Runs 020 and 021 are release 1.3: base B, grade 1600 with spare groups,
