@@ -96,7 +96,7 @@ It runs the model and own-check tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, both levels to GDS with
 `signoff run --early` on each placed DEF and the project's own checks, and
 then the flare offset ECO, grade 1600 and the reserved header ECO.
-`.ci/run` installs what it needs and calls it.
+`.ci/run` installs what it needs and runs the same checks as `make ci-parallel`, the benches beside the layouts.
 
 `make signoff` rebuilds every level and runs the sign-off command on the
 tile, the released top, the flare offset ECO's top (`hrre_top_flare`),
