@@ -120,3 +120,24 @@ def test_digest_write_fails_without_versions(tmp_path):
     result = digest("write", SPARES / "spares.def", "--versions", tmp_path / "missing.txt", "-o", tmp_path / "base.digest")
     assert result.returncode == 2
     assert not (tmp_path / "base.digest").exists()
+
+
+# ---------------------------------------------------------------- start probe
+def test_shift_moves_one_logic_cell_and_check_fails(tmp_path):
+    moved = tmp_path / "moved.def"
+    result = digest("shift", SPARES / "spares.def", moved, "--sites", "1")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "moved u_logic_0 (AND2x2_ASAP7_75t_L) by 1 sites of 54 units" in result.stdout
+    changed = [pair for pair in zip(BASE.splitlines(), moved.read_text().splitlines()) if pair[0] != pair[1]]
+    assert len(changed) == 1 and "u_logic_0" in changed[0][1]
+    check = digest("check", moved, "--digest", written(tmp_path))
+    assert check.returncode == 1
+    assert "BASE DIGEST DIFFERENT" in check.stdout
+
+
+def test_shift_fails_without_a_placed_logic_cell(tmp_path):
+    path = tmp_path / "fill_only.def"
+    kept = [line for line in BASE.splitlines() if "+ PLACED" not in line or "FILLER" in line]
+    path.write_text("\n".join(kept) + "\n")
+    result = digest("shift", path, tmp_path / "moved.def")
+    assert result.returncode == 2
