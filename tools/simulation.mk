@@ -113,3 +113,42 @@ four-state-sim-rtl four-state-sim-netlist: four-state-sim-%:
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "four-state $*: simulated in %.1f s\n", end - start }'; \
 	test $$status -eq 0 && grep -q '^PASS four-state' $(FOUR_STATE_DIR)/$*/sim.log \
 	  || { echo "four-state-sim-$*: failed, see $(FOUR_STATE_DIR)/$*/sim.log"; exit 1; }
+
+# ---------------------------------------------------------------- reserved header mutants
+# Each hand-written mutant of revision 1.2's parser term is applied to its
+# own copy of the patched sources, and the case reserved_header must fail on
+# it. The unchanged copy runs first and must pass, so that a bench that
+# can't run is never counted as a catch.
+.PHONY: reserved-mutants
+
+MUTANT_DIR     = $(SIM_DIR)/reserved_mutants
+MUTANT_PATCHES = $(sort $(wildcard tests/cases/reserved_mutants/*.patch))
+MUTANT_CASE    = reserved_header
+MUTANT_TB      = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv tb/hrre_tb.sv
+
+reserved-mutants: reserved-src
+	@test -n "$(MUTANT_PATCHES)" || { echo "reserved-mutants: no mutant in tests/cases/reserved_mutants"; exit 1; }
+	@rm -rf $(MUTANT_DIR)
+	@failures=0; \
+	for patch in unchanged $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); work=$(abspath $(MUTANT_DIR))/$$name; \
+	  mkdir -p $$work; cp -r $(RESERVED_SRC)/rtl $(RESERVED_SRC)/tb $$work/; \
+	  if test $$patch != unchanged; then \
+	    patch -d $$work -p1 -s --no-backup-if-mismatch < $$patch > $$work/patch.log 2>&1 \
+	      || { echo "$$name: the mutant does not apply"; failures=$$((failures + 1)); continue; }; \
+	  fi; \
+	  printf "$$work/%s\n" $(hrre_top_RTL) $(MUTANT_TB) > $$work/files.f; \
+	  $(SIM) -f $$work/files.f --top hrre_tb +test=$(MUTANT_CASE) \
+	    +cases=$(abspath $(RESERVED_SRC))/tests/cases +period_ns=0.625 > $$work/sim.log 2>&1; \
+	  verdict=$$(grep -oE '^BENCH (PASS|FAIL)' $$work/sim.log | tail -n 1); \
+	  expected="BENCH FAIL"; test $$patch = unchanged && expected="BENCH PASS"; \
+	  if test -z "$$verdict"; then \
+	    echo "$$name: no verdict, see $$work/sim.log"; failures=$$((failures + 1)); \
+	  elif test "$$verdict" = "$$expected"; then \
+	    echo "$$name: $$verdict, as expected $$(grep -oE '[0-9]+ mismatches' $$work/sim.log | head -n 1)"; \
+	  else \
+	    echo "$$name: $$verdict, expected $$expected"; failures=$$((failures + 1)); \
+	  fi; \
+	done; \
+	echo "reserved-mutants: $(words $(MUTANT_PATCHES)) mutants, $$failures failures"; \
+	test $$failures -eq 0
