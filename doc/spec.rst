@@ -794,6 +794,13 @@ its junk headers carry non-zero bits [7:5] and 13,571 of its 15,906 outputs
 change. The stimulus of every revision 1.1 case is unchanged, and the
 other ten give the same outputs.
 
+Seven mutants of the new term are kept in ``tests/cases/reserved_mutants``
+(each bit of [7:5] left out, all three bits required, the packet state kept
+on a reserved header, the header not decoded, data words with [7:5] set
+dropped). The target ``reserved-mutants`` applies each to a copy of the
+revision 1.2 sources and requires the case ``reserved_header`` to fail on
+it and to pass on the unchanged copy. CI runs it with the ECO's bench.
+
 15.4 Metal-only ECO
 -------------------
 

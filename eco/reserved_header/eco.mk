@@ -148,9 +148,11 @@ RESERVED_USED    = 8
 .PHONY: reserved-ci reserved-bench-ci reserved-early-ci reserved-frozen-check reserved-start-probe \
         reserved-flow-gate reserved-floorplan-check reserved-spare-check reserved-checks
 
-# Revision 1.2's model tests, bench, coverage and mutants
+# Revision 1.2's model tests, bench, coverage and mutants, and the
+# hand-written mutants of its parser term
 reserved-bench-ci: reserved-src
 	cd $(RESERVED_SRC) && $(PYTHON) -m pytest -q tests/model_test.py
+	$(MAKE) --no-print-directory reserved-mutants
 	$(SIGNOFF) run $(RESERVED_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/hrre_top_1600_reserved.bench
 
 reserved-early-ci: reserved-gds
