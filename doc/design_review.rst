@@ -123,9 +123,9 @@ R21   the frozen check compares the ECO with a        medium    release 1.3 comm
       other sites would pass as metal-only                      its first stage on any difference (specification,   with one cell moved by one site),
                                                                 section 15.4)                                       ``tests/test_base_digest.py``
 R22   the grade's tile is placed at 78.1% (76.7%      medium    a listed miss in ``signoff/pending`` with release   the pending row ``tile_utilization`` and
-      final) against the required 70%, and the                  1.2's and base B's figures; the outline and die     the figures of runs 018 and 020
-      README called it recorded                                 stay, since a 70% tile would take about 29 um from
-                                                                the centre column (specification, section 15.2)
+      final) against the required 70%, and the                  1.2's and base B's figures; the outline and die     the figures of runs 018 and 020; the area
+      README called it recorded                                 stay, since a 70% tile would take about 29 um from  recovery measured on base B's tile in run
+                                                                the centre column (specification, section 15.2)     022 (0.16% by downsizing)
 R23   tying a spare flop's scan enable would stop     low       the spare flop's clock, scan enable, scan input     ``make grade-spare-check`` on both base B
       its chain, and a check that wants every unused            and chain output are fixed connections, only D is   levels, scan shift through every chain,
       output open fails on every chained spare flop             tied, and the spare check tests its output only     ``tests/test_spare_check.py``
