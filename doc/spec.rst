@@ -778,7 +778,7 @@ required 70%. The outline can't grow: two tile rows take 160.4 um of the
 die's 177.9 um height, and a 70% tile at that height would take about
 29 um from the centre column, which routing sizes. The miss is listed in
 ``signoff/pending``. Area can't be recovered at 625 ps without margin.
-Scan flops take 32% of the tile's cell area and hold buffers 3%, and
+Flops and clock gates take 32% of the tile's cell area and hold buffers 3%, and
 downsizing after the tree freed 0.16% of the cell area, where 70% would
 need about 10% less.
 
