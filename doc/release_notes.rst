@@ -23,9 +23,8 @@ targets.
 =======  ============================================  =======================  ========  ========================
 release  content                                       commit                   run       hand-off
 =======  ============================================  =======================  ========  ========================
-1.3      grade 1600 with spare cells (base B) and      working build, not yet   020, 021  ``make handoff-1.3``
-         revision 1.2 on base B's top                  recorded from a clean
-                                                       checkout
+1.3      grade 1600 with spare cells (base B) and      91fb77a, sign-off and    022       ``make handoff-1.3``
+         revision 1.2 on base B's top                  hand-off
 1.2      grade 1600, revision 1.1 at 625 ps            edec440, hand-off at     019       ``make handoff-1600``
                                                        dd718bf
 1.1      revision 1.1, the flare offset ECO's top      54f7fcd                  017       ``make handoff``

@@ -8,7 +8,7 @@ Hornero-RRE: run table
 =======================
 
 Every run that decided something is listed below, with its record. Timing is
-at SS for setup and at FF for hold, 709 ps (625 ps in runs 018, 020 and 021 and the grade rows of run 019), with 5% OCV and 21 ps of setup
+at SS for setup and at FF for hold, 709 ps (625 ps in runs 018, 020 and 021 and the grade, base B and revision 1.2 rows of runs 019 and 022), with 5% OCV and 21 ps of setup
 uncertainty. Before a level's clock tree the clocks are ideal and the
 parasitics are estimated from placement.
 
@@ -62,6 +62,12 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 020    d043bb9  top    base B PASS       +22.1     0         +10.7      0         0      4,808 um2   020_base_b.rst
 021    d560788  ECO    rev 1.2 GDS       +10.2     0         +10.4      0         0      --          021_reserved_eco.rst
 021    7d92c50  ECO    rev 1.2 PASS      +22.1     0         +10.7      --        0      4,808 um2   021_reserved_eco.rst
+022    91fb77a  tile   sign-off PASS     +11.8     0         +10.5      --        0      2,385 um2   022_release_1_3.rst
+022    91fb77a  top    sign-off PASS     +6.1      0         +12.2      --        0      4,555 um2   022_release_1_3.rst
+022    91fb77a  ECO    sign-off PASS     +5.7      0         +12.6      --        0      4,594 um2   022_release_1_3.rst
+022    91fb77a  tile   base B PASS       +7.5      0         +10.7      --        0      2,407 um2   022_release_1_3.rst
+022    91fb77a  top    base B PASS       +22.1     0         +10.7      --        0      4,808 um2   022_release_1_3.rst
+022    91fb77a  ECO    rev 1.2 PASS      +22.1     0         +10.7      --        0      4,808 um2   022_release_1_3.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 Runs 020 and 021 are release 1.3: base B, grade 1600 with spare groups,

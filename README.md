@@ -26,38 +26,43 @@ In revision 1.2 a configuration header whose bits [7:5] are not all zero is
 reserved. It closes an open packet, and its data words are discarded
 (interface datasheet, section 5.1).
 
-The targets are listed below against the figures measured in the working
-build (runs 020 and 021). Setup is timed at SS 0.63 V 100 C and hold at FF.
+The targets are listed below against the figures of run 022, in which a
+clean checkout of commit 91fb77a with `build/` empty ran `make THREADS=8
+signoff` and `make THREADS=8 handoff-1.3`, both passing. Setup is timed at
+SS 0.63 V 100 C and hold at FF.
 
 | target | specification | release 1.3 | status | commit, run |
 |---|---|---|---|---|
-| tile `hrre_tile_1600` at 625 ps | SIGNOFF PASS | PASS, setup +7.5 ps, hold +10.7 ps | met | d043bb9, run 020 |
-| base B top `hrre_top_1600` at 625 ps | SIGNOFF PASS | PASS, setup +22.1 ps, hold +10.7 ps | met | d043bb9, run 020 |
-| revision 1.2 top `hrre_top_1600_reserved` at 625 ps | SIGNOFF PASS | PASS (32 checks), setup +22.1 ps, hold +10.7 ps; changed paths +153.2 ps, +49.1 ps (flow) | met | 7d92c50, run 021 |
-| flat timing of both levels | setup and hold met | +14.7 ps setup SS, +10.4 ps hold FF | met | d043bb9, run 020 |
-| latency | at most 28 cycles (23 kept) | 23 cycles at every level | met | run 020, 021 |
-| throughput | 1 pixel per cycle | 1.0 pixel per cycle | met | run 020, 021 |
-| static IR drop, VDD, tile + top | 3% | 0.194% + 2.500% = 2.694% | met | run 020 |
-| static IR drop, VSS, tile + top | 3% | 0.218% + 1.635% = 1.853% | met | run 020 |
-| SLVT share | at most 25% per level | tile 20.9%, top 22.1% | met | d043bb9, run 020 |
-| tile utilization | 70% | 78.3% placed, 77.8% final | missed, listed | run 020 |
-| spare groups | a group within about 15 um (tile), 20 um (top) of every logic cell | 8 groups, 13.88 um; 88 groups, 19.06 um | met | run 020 |
+| tile `hrre_tile_1600` at 625 ps | SIGNOFF PASS | PASS (28 checks), setup +7.5 ps, hold +10.7 ps | met | 91fb77a, run 022 |
+| base B top `hrre_top_1600` at 625 ps | SIGNOFF PASS | PASS (31 checks), setup +22.1 ps, hold +10.7 ps | met | 91fb77a, run 022 |
+| revision 1.2 top `hrre_top_1600_reserved` at 625 ps | SIGNOFF PASS | PASS (32 checks, goals 10 of 10), setup +22.1 ps, hold +10.7 ps; changed paths +153.2 ps, +49.1 ps (flow) | met | 91fb77a, run 022 |
+| released levels and flare ECO at 709 ps | SIGNOFF PASS | `hrre_tile`, `hrre_top`, `hrre_top_flare` PASS with run 017's figures | met | 91fb77a, run 022 |
+| flat timing of both levels | setup and hold met | +14.7 ps setup SS, +10.4 ps hold FF | met | 91fb77a, run 022 |
+| latency | at most 28 cycles (23 kept) | 23 cycles at every level | met | 91fb77a, run 022 |
+| throughput | 1 pixel per cycle | 1.0 pixel per cycle at every level | met | 91fb77a, run 022 |
+| static IR drop, VDD, tile + top | 3% | 0.194% + 2.500% = 2.694% | met | 91fb77a, run 022 |
+| static IR drop, VSS, tile + top | 3% | 0.218% + 1.635% = 1.853% | met | 91fb77a, run 022 |
+| SLVT share | at most 25% per level | tile 20.9%, top 22.1% | met | 91fb77a, run 022 |
+| tile utilization | 70% | 78.3% placed, 77.8% final | missed, listed | run 020, 022 |
+| spare groups | a group within about 15 um (tile), 20 um (top) of every logic cell | 8 groups, 13.88 um; 88 groups, 19.06 um | met | 91fb77a, run 022 |
 | spare area | about 0.5% (tile), 1% (top) | 0.46%; 2.53% | top above plan, listed | run 020 |
-| metal-only ECO | no cell added, removed, moved or resized | 0 of each, 8 spares used, 18 nets rerouted, base layers equal to the digest | met | 7d92c50, run 021 |
-| equivalence | final netlists equal to their RTL | base B to revision 1.1, revision 1.2 top to its RTL: EQUIVALENT | met | run 020, 021 |
-| hand-off read-back | `make handoff-1.3` passes | pin order equal to release 1.0's, SDCs within 0.05 ps | met | run 020, 021 |
-| power on the workload (estimate) | none stated | base B top 385.54 mW (spares 0.18 mW), tile 7.21 mW | -- | run 020, 021 |
+| metal-only ECO | no cell added, removed, moved or resized | 0 of each, 8 spares used, 18 nets rerouted, base layers equal to the digest | met | 91fb77a, run 022 |
+| equivalence | final netlists equal to their RTL | base B to revision 1.1, revision 1.2 top to its RTL: EQUIVALENT | met | 91fb77a, run 022 |
+| hand-off read-back | `make handoff-1.3` passes | pin order equal to release 1.0's, SDCs within 0.05 ps | met | 91fb77a, run 022 |
+| power on the workload (estimate) | none stated | base B top 385.54 mW (spares 0.18 mW), tile 7.21 mW | -- | 91fb77a, run 022 |
 
 ## What is closed and open
 
-Base B's tile and top are signed off at 625 ps in the working build, and
-revision 1.2's top is signed off there too (run 021). Release 1.3 is not yet recorded from a clean checkout with
-`build/` empty: `make signoff` and `make handoff-1.3` have not been run at
-one commit there. The tile's utilization misses the required 70%, since the
-release's outline is kept, and the top's spare area exceeds the plan's 1% to
-keep a group within 20 um of every cell. These and the other open items,
-with their figures and causes, are listed in `signoff/pending`, among them
-the locked limits' count of 10.7 mW a macro against the specified 3 mW.
+Release 1.3 is signed off: base B's tile and top and revision 1.2's top
+give SIGNOFF PASS beside the locked limits, with the released levels and
+the flare offset ECO, and the project's own checks pass (run 022). The
+tile's utilization misses the required 70%, since the release's outline is
+kept and 625 ps leaves less than one point of area to recover, and the
+top's spare area exceeds the plan's 1% to keep a group within 20 um of
+every cell. These and the other open items, with their figures and causes,
+are listed in `signoff/pending`, among them the locked limits' count of
+10.7 mW a macro against the specified 3 mW and the top's control mutant
+bar, which is met with no room.
 
 Release 1.2 (grade 1600 without spares) is superseded as the grade's
 layout. It is rebuilt from its own commit edec440 with `make flow-1600`
