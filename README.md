@@ -79,7 +79,7 @@ releases 1.0 to 1.2 are in [doc/release_notes.rst](doc/release_notes.rst).
 | `rtl/` | SystemVerilog, one module per file, sizes in `hrre_pkg.sv` |
 | `model/` | bit-exact reference model |
 | `eco/` | the flare offset ECO of revision 1.1 and the reserved header ECO of revision 1.2, each with its patch, stages and make include |
-| `tests/` | case generator and generated cases, model and own-check tests, planted faults |
+| `tests/` | case generator and generated cases, model and own-check tests, planted faults, mutants of revision 1.2's parser term |
 | `tb/` | self-checking testbench, simulation models of the macro and the clock gate |
 | `constraints/` | SDC of each level by mode |
 | `flow/` | floorplan, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and GDS stages; grade 1600 in `flow/grade.mk` |
