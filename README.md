@@ -61,8 +61,17 @@ kept and 625 ps leaves less than one point of area to recover, and the
 top's spare area exceeds the plan's 1% to keep a group within 20 um of
 every cell. These and the other open items, with their figures and causes,
 are listed in `signoff/pending`, among them the locked limits' count of
-10.7 mW a macro against the specified 3 mW and the top's control mutant
-bar, which is met with no room.
+10.7 mW a macro against the specified 3 mW.
+
+The sign-off command's mutant check meets its control bar at every top
+(14 of 20) only while its own analysis of one mutant, which no output
+can show, ends within its CPU limit. In two CI runs it did not, and the
+same design, bench and draw gave 13 of 20. That item is listed in
+`signoff/pending` as a fault of the command (a 'tool:' row, run 023). The
+six other control survivors change only one tile's line-buffer writes or
+`term_valid` in cycles that no output uses, and the tile's own draw,
+through the testbench's reference tile, and `make reserved-mutants` stand
+in for it.
 
 Release 1.2 (grade 1600 without spares) is superseded as the grade's
 layout. It is rebuilt from its own commit edec440 with `make flow-1600`
