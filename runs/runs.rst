@@ -68,6 +68,7 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 022    91fb77a  tile   base B PASS       +7.5      0         +10.7      --        0      2,407 um2   022_release_1_3.rst
 022    91fb77a  top    base B PASS       +22.1     0         +10.7      --        0      4,808 um2   022_release_1_3.rst
 022    91fb77a  ECO    rev 1.2 PASS      +22.1     0         +10.7      --        0      4,808 um2   022_release_1_3.rst
+023    e52738a  tops   mutants           --        --        --         --        --     --          023_mutant_bar.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 Runs 020 and 021 are release 1.3: base B, grade 1600 with spare groups,
