@@ -1,6 +1,6 @@
 # ============================================================================
 # simulation.mk
-# Scan shift of the netlists and four-state start of the RTL
+# Scan shift, four-state start and hand-written mutants
 # ============================================================================
 
 SIM_DIR     = $(BUILD)/sim
@@ -114,41 +114,50 @@ four-state-sim-rtl four-state-sim-netlist: four-state-sim-%:
 	test $$status -eq 0 && grep -q '^PASS four-state' $(FOUR_STATE_DIR)/$*/sim.log \
 	  || { echo "four-state-sim-$*: failed, see $(FOUR_STATE_DIR)/$*/sim.log"; exit 1; }
 
-# ---------------------------------------------------------------- reserved header mutants
-# Each hand-written mutant of revision 1.2's parser term is applied to its
-# own copy of the patched sources, and the case reserved_header must fail on
-# it. The unchanged copy runs first and must pass, so that a bench that
-# can't run is never counted as a catch.
-.PHONY: reserved-mutants
+# ---------------------------------------------------------------- hand-written mutants
+# Each mutant is applied to its own copy of a source tree, and one case must
+# fail on it. The unchanged copy runs first and must pass, so that a bench
+# that can't run is never counted as a catch. Arguments: target, folder of
+# patches, source tree, case, clock period in ns.
+MUTANT_TB = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv tb/hrre_tb.sv
 
-MUTANT_DIR     = $(SIM_DIR)/reserved_mutants
-MUTANT_PATCHES = $(sort $(wildcard tests/cases/reserved_mutants/*.patch))
-MUTANT_CASE    = reserved_header
-MUTANT_TB      = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv tb/hrre_tb.sv
+define run_mutants
+@patches="$(sort $(wildcard $(2)/*.patch))"; \
+test -n "$$patches" || { echo "$(1): no mutant in $(2)"; exit 1; }; \
+rm -rf $(SIM_DIR)/$(1); failures=0; \
+for patch in unchanged $$patches; do \
+  name=$$(basename $$patch .patch); work=$(abspath $(SIM_DIR))/$(1)/$$name; \
+  mkdir -p $$work; cp -r $(3)/rtl $(3)/tb $$work/; \
+  if test $$patch != unchanged; then \
+    patch -d $$work -p1 -s --no-backup-if-mismatch < $$patch > $$work/patch.log 2>&1 \
+      || { echo "$$name: the mutant does not apply"; failures=$$((failures + 1)); continue; }; \
+  fi; \
+  printf "$$work/%s\n" $(hrre_top_RTL) $(MUTANT_TB) > $$work/files.f; \
+  $(SIM) -f $$work/files.f --top hrre_tb +test=$(4) \
+    +cases=$(abspath $(3))/tests/cases +period_ns=$(5) > $$work/sim.log 2>&1; \
+  verdict=$$(grep -oE '^BENCH (PASS|FAIL)' $$work/sim.log | tail -n 1); \
+  expected="BENCH FAIL"; test $$patch = unchanged && expected="BENCH PASS"; \
+  reference=$$(grep -c '^MISMATCH .*: reference tile:' $$work/sim.log); \
+  ports=$$(grep '^MISMATCH ' $$work/sim.log | grep -vc ': reference tile:'); \
+  if test -z "$$verdict"; then \
+    echo "$$name: no verdict, see $$work/sim.log"; failures=$$((failures + 1)); \
+  elif test "$$verdict" = "$$expected"; then \
+    count=$$(grep -oE '[0-9]+ mismatches' $$work/sim.log | head -n 1); \
+    echo "$$name: $$verdict, as expected$${count:+, $$count ($$reference of the reference tile and $$ports at the top's ports among those printed)}"; \
+  else \
+    echo "$$name: $$verdict, expected $$expected"; failures=$$((failures + 1)); \
+  fi; \
+done; \
+echo "$(1): $$(echo $$patches | wc -w) mutants, $$failures failures"; \
+test $$failures -eq 0
+endef
+
+# Revision 1.2's parser term, on the patched sources
+.PHONY: reserved-mutants tile-mutants
 
 reserved-mutants: reserved-src
-	@test -n "$(MUTANT_PATCHES)" || { echo "reserved-mutants: no mutant in tests/cases/reserved_mutants"; exit 1; }
-	@rm -rf $(MUTANT_DIR)
-	@failures=0; \
-	for patch in unchanged $(MUTANT_PATCHES); do \
-	  name=$$(basename $$patch .patch); work=$(abspath $(MUTANT_DIR))/$$name; \
-	  mkdir -p $$work; cp -r $(RESERVED_SRC)/rtl $(RESERVED_SRC)/tb $$work/; \
-	  if test $$patch != unchanged; then \
-	    patch -d $$work -p1 -s --no-backup-if-mismatch < $$patch > $$work/patch.log 2>&1 \
-	      || { echo "$$name: the mutant does not apply"; failures=$$((failures + 1)); continue; }; \
-	  fi; \
-	  printf "$$work/%s\n" $(hrre_top_RTL) $(MUTANT_TB) > $$work/files.f; \
-	  $(SIM) -f $$work/files.f --top hrre_tb +test=$(MUTANT_CASE) \
-	    +cases=$(abspath $(RESERVED_SRC))/tests/cases +period_ns=0.625 > $$work/sim.log 2>&1; \
-	  verdict=$$(grep -oE '^BENCH (PASS|FAIL)' $$work/sim.log | tail -n 1); \
-	  expected="BENCH FAIL"; test $$patch = unchanged && expected="BENCH PASS"; \
-	  if test -z "$$verdict"; then \
-	    echo "$$name: no verdict, see $$work/sim.log"; failures=$$((failures + 1)); \
-	  elif test "$$verdict" = "$$expected"; then \
-	    echo "$$name: $$verdict, as expected $$(grep -oE '[0-9]+ mismatches' $$work/sim.log | head -n 1)"; \
-	  else \
-	    echo "$$name: $$verdict, expected $$expected"; failures=$$((failures + 1)); \
-	  fi; \
-	done; \
-	echo "reserved-mutants: $(words $(MUTANT_PATCHES)) mutants, $$failures failures"; \
-	test $$failures -eq 0
+	$(call run_mutants,reserved-mutants,tests/cases/reserved_mutants,$(RESERVED_SRC),reserved_header,0.625)
+
+# The tile's control changes that no top port shows, on the released sources
+tile-mutants:
+	$(call run_mutants,tile-mutants,tests/cases/tile_mutants,.,resets_back_to_back,0.709)
