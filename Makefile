@@ -317,6 +317,7 @@ bench-ci:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$$level.bench || exit 1; \
 	done
+	$(MAKE) --no-print-directory tile-mutants
 
 # Constraints of each placed level
 early-ci: flow-ci
@@ -412,7 +413,7 @@ signoff: flow-ci flare-gds flow-1600 reserved-gds
 	$(SIGNOFF) run signoff/hrre_tile_1600.toml; grade_tile=$$?; \
 	$(SIGNOFF) run signoff/hrre_top_1600.toml; grade_top=$$?; \
 	$(SIGNOFF) run $(RESERVED_SIGNOFF); reserved=$$?; \
-	$(MAKE) --no-print-directory ir-sum floorplan-check flat-timing scan-shift-sim four-state-sim || exit 1; \
+	$(MAKE) --no-print-directory ir-sum floorplan-check flat-timing scan-shift-sim four-state-sim tile-mutants || exit 1; \
 	$(MAKE) --no-print-directory flare-checks || exit 1; \
 	$(MAKE) --no-print-directory grade-checks || exit 1; \
 	$(MAKE) --no-print-directory reserved-checks || exit 1; \

@@ -495,6 +495,17 @@ own, fed what the top sends tile 0 and served by a line buffer of its own.
 In every run it checks that tile's ``term_valid`` and its line-buffer reads
 and writes, cycle by cycle, against section 8 of the interface datasheet.
 
+A change to the tile's control that alters only its line-buffer accesses,
+or ``term_valid`` in cycles whose results no output uses, can't be seen at
+the top's ports. Six such changes are kept in ``tests/cases/tile_mutants``:
+the line control's ``stage3_valid`` or ``stage4_valid`` held high,
+``lb_wr_en`` set by the reset, reads issued from column 0, the fill lines
+issuing column results, and the column pass's ``stage3_valid`` set by the
+reset. The target ``tile-mutants`` applies each to a copy of the released
+sources, so that every tile and the reference tile carry it, and requires
+the case ``resets_back_to_back`` to fail on it and to pass on the
+unchanged copy. CI and ``make signoff`` run it.
+
 13 Revision 1.1: flare offset
 =============================
 

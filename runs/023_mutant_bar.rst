@@ -57,20 +57,46 @@ test at the top's ports exists for them.
 The item is therefore listed as a fault of the command, under the key
 ``hrre_top*:mutants:control`` with a reason that starts with 'tool:',
 in place of the project's own row ``mutant_survivors_top`` (commit
-e52738a). What stands in for it is the tile's own draw, which catches the
-same changes through the bench's reference tile (30 of 30 and 20 of 20 in
-run 022), and ``make reserved-mutants``, which requires the bench to catch
-all seven hand-written mutants of revision 1.2's parser term. A run of
-``signoff run signoff/hrre_top_1600_reserved.toml --only
-lock,design,bench,coverage,mutants`` at e52738a passed the check with
-14 of 20 and printed:
+e52738a). A run of ``signoff run signoff/hrre_top_1600_reserved.toml
+--only lock,design,bench,coverage,mutants`` at e52738a passed the check
+with 14 of 20 and printed:
 
 ::
 
    PASS  mutants      2 of 2 items passed, 339 s
            note: nothing fails under the pending row hrre_top*:mutants:control in signoff 1.6d: remove the row if its fault is mended
 
-The row therefore matches the check's item, and is kept, since the next
-run under load can fail again. No layout, netlist or bench changed, so
-the sign-off figures of run 022 stand. The full sign-off of the six levels
-was not run again.
+The row therefore matches the check's item. It is kept, since the next
+run under load can fail again.
+
+What stands in for the item is the target ``tile-mutants``. The six
+survivor changes are kept as patches in ``tests/cases/tile_mutants`` and
+applied to a copy of the released sources, so that all twelve tiles and
+the bench's reference tile carry each one. The case
+``resets_back_to_back`` must pass on the unchanged copy and fail on each
+patch:
+
+::
+
+   unchanged: BENCH PASS, as expected
+   column_stage3_reset_high: BENCH FAIL, as expected, 6 mismatches (6 of the reference tile and 0 at the top's ports among those printed)
+   full_high: BENCH FAIL, as expected, 2976 mismatches (12 of the reference tile and 0 at the top's ports among those printed)
+   halo_ignored: BENCH FAIL, as expected, 152 mismatches (12 of the reference tile and 0 at the top's ports among those printed)
+   stage3_valid_high: BENCH FAIL, as expected, 3595 mismatches (12 of the reference tile and 0 at the top's ports among those printed)
+   stage4_valid_high: BENCH FAIL, as expected, 3607 mismatches (12 of the reference tile and 0 at the top's ports among those printed)
+   write_reset_high: BENCH FAIL, as expected, 65 mismatches (12 of the reference tile and 0 at the top's ports among those printed)
+   tile-mutants: 6 mutants, 0 failures
+
+With an equivalent rewrite of ``row_issue`` added as a seventh patch, the
+target failed (``zz_equivalent: BENCH PASS, expected BENCH FAIL``, 1
+failure). The bench prints only its first 12 mismatches, so a copy of it
+with that limit lifted, which was not committed, ran each of the six
+patches on the cases ``workload``, ``idle``, ``config_offsets``,
+``line_order``, ``reset_mid`` and ``resets_back_to_back``. All 36 runs
+failed, and every one of their mismatches came from the reference tile
+and none from the top's ports, with the change in all twelve tiles.
+
+No layout, netlist or bench changed, so the sign-off figures of run 022
+stand. The full sign-off of the six levels was not run again. Mutant 93
+itself has no patch in ``tile-mutants``, since it lies in the top's
+reduction and no output, port or reference model shows it.

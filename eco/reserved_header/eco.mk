@@ -212,3 +212,4 @@ reserved-checks: reserved-gds
 	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/hrre_tile_1600/report.json $(SIGNOFF_OUT)/hrre_top_1600_reserved/report.json
 	$(MAKE) --no-print-directory reserved-floorplan-check reserved-frozen-check reserved-spare-check
 	$(RESERVED_OWN) flat-timing scan-shift-sim-top four-state-sim
+	$(MAKE) --no-print-directory reserved-mutants

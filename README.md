@@ -69,9 +69,9 @@ can show, ends within its CPU limit. In two CI runs it did not, and the
 same design, bench and draw gave 13 of 20. That item is listed in
 `signoff/pending` as a fault of the command (a 'tool:' row, run 023). The
 six other control survivors change only one tile's line-buffer writes or
-`term_valid` in cycles that no output uses, and the tile's own draw,
-through the testbench's reference tile, and `make reserved-mutants` stand
-in for it.
+`term_valid` in cycles that no output uses. `make tile-mutants`, in which
+the testbench's reference tile catches each of those six changes, and
+`make reserved-mutants` stand in for the item.
 
 Release 1.2 (grade 1600 without spares) is superseded as the grade's
 layout. It is rebuilt from its own commit edec440 with `make flow-1600`
@@ -88,7 +88,7 @@ releases 1.0 to 1.2 are in [doc/release_notes.rst](doc/release_notes.rst).
 | `rtl/` | SystemVerilog, one module per file, sizes in `hrre_pkg.sv` |
 | `model/` | bit-exact reference model |
 | `eco/` | the flare offset ECO of revision 1.1 and the reserved header ECO of revision 1.2, each with its patch, stages and make include |
-| `tests/` | case generator and generated cases, model and own-check tests, planted faults, mutants of revision 1.2's parser term |
+| `tests/` | case generator and generated cases, model and own-check tests, planted faults, hand-written mutants of the tile's control and of revision 1.2's parser term |
 | `tb/` | self-checking testbench, simulation models of the macro and the clock gate |
 | `constraints/` | SDC of each level by mode |
 | `flow/` | floorplan, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and GDS stages; grade 1600 in `flow/grade.mk` |
