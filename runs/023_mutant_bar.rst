@@ -51,8 +51,8 @@ repeat the last write, or writes to words 0, 1, 126 and 127, or a
 every coverage tile only fill the buffer, and the output formatter sends
 interior pixels alone, so none of them reaches a top port (interface
 datasheet, section 8). The bench may not look inside the top, and the
-command's proof of each change does not end within its minute. No better
-test at the top's ports exists for them.
+command's proof of each change ends without a verdict within its CPU
+limit. No better test at the top's ports exists for them.
 
 The item is therefore listed as a fault of the command, under the key
 ``hrre_top*:mutants:control`` with a reason that starts with 'tool:',
