@@ -277,8 +277,8 @@ picture-flare: $(addprefix $(BUILD)/hrre_top_flare/,final.gds final.def reports/
 	  LEFS='$(FLARE_LEFS)' BLOCKS='$(hrre_top_BOXES)' THREADS=4 IMAGE=runs/top_flare_windows.png \
 	  $(KLAYOUT) -r flow/picture_windows.py
 
-# Base B's top with its spare groups for the README, and the reserved
-# header ECO's top around its used spares for its run record.
+# Base B's routed top with its spare groups for the README, and the
+# reserved header ECO's top around its used spares for its run record.
 picture-spares-1600: $(addprefix $(BUILD)/hrre_top_1600/,final.gds final.def)
 	GDS=$(BASE_TOP)/final.gds DEF=$(BASE_TOP)/final.def LEFS='$(RESERVED_LEFS)' BLOCKS='$(hrre_top_BOXES)' \
 	  THREADS=4 IMAGE=runs/top_1600_spares.png $(KLAYOUT) -r flow/picture_spares.py
@@ -333,7 +333,7 @@ floorplan-check: flow-ci
 	$(PYTHON) scripts/check_floorplan.py top $(BUILD)/hrre_top/6_dplace.def \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	        $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(BUILD)/hrre_tile/views/hrre_tile.lef \
-	  --settings flow/hrre_top/config.mk
+	  --settings flow/hrre_top/config.mk --pending signoff/pending
 
 # Layout results against the open items
 flow-gate: flow-ci
@@ -390,7 +390,7 @@ flare-flow-gate: flare-gds
 
 flare-floorplan-check: flare-gds
 	$(PYTHON) scripts/check_floorplan.py top $(FLARE)/final.def --lef $(FLARE_FLOORPLAN_LEFS) \
-	  --settings flow/hrre_top/config.mk
+	  --settings flow/hrre_top/config.mk --pending signoff/pending
 
 flare-ci: flare-bench-ci flare-gds flare-early-ci flare-frozen-check flare-flow-gate flare-floorplan-check equivalence-flare
 

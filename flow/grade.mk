@@ -122,7 +122,7 @@ grade-floorplan-check: flow-1600 flow-ci
 	  --settings flow/hrre_tile_1600/config.mk --reference $(BUILD)/hrre_tile/6_dplace.def --utilization 0.65 0.80
 	$(PYTHON) scripts/check_floorplan.py top $(GRADE_TOP)/6_dplace.def \
 	  --lef $(GRADE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(GRADE_TILE_VIEW_DIR)/hrre_tile.lef \
-	  --settings flow/hrre_top_1600/config.mk --reference $(BUILD)/hrre_top/6_dplace.def
+	  --settings flow/hrre_top_1600/config.mk --reference $(BUILD)/hrre_top/6_dplace.def --pending signoff/pending
 
 grade-flow-gate: flow-1600
 	$(PYTHON) scripts/flow_gate.py signoff/pending $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/reports/7_report.rpt) \

@@ -19,8 +19,8 @@ blocks = os.environ.get("BLOCKS", "").split()
 threads = int(os.environ.get("THREADS", "4"))
 layer_properties = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "KLayout", "asap7.lyp")
 
-# Without a list of used spares the small picture for the README is drawn,
-# with one the larger sheet for the ECO's run record.
+# Without a list of used spares the small picture of the routed top for the
+# README is drawn, with one the larger sheet for the ECO's run record.
 record = bool(used_path)
 
 # Picture size and spacing in pixels
@@ -29,7 +29,7 @@ if record:
     PAD = 12
     OVERVIEW_WIDTH = 880
 else:
-    WIDTH, HEIGHT = 900, 380
+    WIDTH, HEIGHT = 960, 456
     PAD = 8
 GAP = 10
 LABEL = 16
@@ -37,6 +37,18 @@ LINE = 16
 CHAR = 8
 MARK = 7
 WIRE = 2
+HALO = 3
+
+# Routing of the README picture: layer, name, colour. The supply straps on
+# M8 and M9 would cover the die and are left out.
+ROUTING = [
+    (20, "M2", 0x9cb8d8),
+    (30, "M3", 0xa8cf9a),
+    (40, "M4", 0xe2c07a),
+    (50, "M5", 0xd9b3c9),
+    (60, "M6", 0x4f7fc4),
+    (70, "M7", 0x7a4a9a),
+]
 
 # Zoom on the used spares, in microns except where noted
 CLUSTER_MARGIN = 10.0
@@ -216,7 +228,7 @@ if record:
     overview_top = PAD + LABEL
 else:
     overview_top = PAD + LABEL
-    overview_scale = (HEIGHT - PAD - LINE - GAP - overview_top) / die.height()
+    overview_scale = (HEIGHT - PAD - 2 * LINE - 4 - GAP - overview_top) / die.height()
     overview_scale = min(overview_scale, (WIDTH - 2 * PAD) / die.width())
 overview_width = die.width() * overview_scale
 overview_height = die.height() * overview_scale
@@ -281,11 +293,19 @@ top = layout.cell(top_name)
 if top is None:
     fail(f"{gds} holds no cell {top_name}")
 
+# The README picture draws each tile as its abstract, since the tile's own
+# routing would hide the top's wires over it.
+if not record:
+    for name in blocks:
+        if layout.cell(name) is None:
+            fail(f"{gds} holds no cell {name}")
+        layout.cell(name).clear()
+
 sheet = layout.create_cell("spare_sheet")
 layers = {}
 for key, number in [("die", 1000), ("tile", 1001), ("macro", 1002), ("group", 1003), ("used_group", 1004),
                     ("group_box", 1005), ("used_box", 1006), ("spare", 1007), ("used", 1008), ("wire", 1009),
-                    ("region", 1010), ("leader", 1011), ("text", 1012)]:
+                    ("region", 1010), ("leader", 1011), ("text", 1012), ("halo", 1013)]:
     layers[key] = layout.layer(number, 0)
 cell_area = layout.layer(100, 0)
 
@@ -346,7 +366,7 @@ if record:
     caption = (f"{top_name}: {len(used)} spares used in {len(used_groups)} of {len(groups)} spare groups, "
                f"{len(new_nets)} new nets")
 else:
-    caption = f"{top_name}: {len(groups)} spare groups of {len(spares)} cells over the whole die"
+    caption = f"{top_name} routed: {len(groups)} spare groups of {len(spares)} cells over the whole die"
 text(caption, overview_left, PAD)
 sheet.shapes(layers["die"]).insert(to_overview(die))
 for box in tiles:
@@ -355,8 +375,11 @@ for box in macros:
     sheet.shapes(layers["macro"]).insert(to_overview(box))
 
 # Used groups are marked last so that they lie on top of their neighbours.
+# Over the routed top each mark sits on a white halo.
 for group, box in groups.items():
     if group not in used_groups:
+        if not record:
+            mark("halo", overview_trans * box.center(), MARK + 2 * HALO)
         mark("group", overview_trans * box.center())
 for group in used_groups:
     mark("used_group", overview_trans * groups[group].center(), MARK + 4)
@@ -431,7 +454,7 @@ if record:
 else:
     entries = [("tile", "hrre_tile block"), ("macro", "line buffer macro"), ("cell", "placed cells"),
                ("group", "spare group (2.7 x 0.54 um, drawn larger)")]
-    legend_x, legend_y = PAD, HEIGHT - PAD - LINE
+    legend_x, legend_y = PAD, HEIGHT - PAD - 2 * LINE - 4
     for key, label in entries:
         swatch = sheet_box(legend_x, legend_y + 2, 24, LINE - 4)
         if key == "group":
@@ -439,6 +462,16 @@ else:
         sheet.shapes(cell_area if key == "cell" else layers[key]).insert(swatch)
         text(label, legend_x + 32, legend_y)
         legend_x += 32 + len(label) * CHAR + 2 * GAP
+
+    # routing layers, the supply straps left out
+    legend_x, legend_y = PAD, HEIGHT - PAD - LINE
+    text("routing", legend_x, legend_y)
+    legend_x += 8 * CHAR + GAP
+    for number, name, _ in ROUTING:
+        sheet.shapes(layout.layer(number, 0)).insert(sheet_box(legend_x, legend_y + 2, 24, LINE - 4))
+        text(name, legend_x + 32, legend_y)
+        legend_x += 32 + len(name) * CHAR + 2 * GAP
+    text("(M8 and M9 supply not drawn)", legend_x, legend_y)
 
 
 # ---------------------------------------------------------------- view
@@ -458,7 +491,8 @@ view.show_layout(layout, False)
 view.active_cellview().cell = sheet
 view.max_hier_levels = 16
 
-# Only the kit's cell boundaries stay visible, lightly filled.
+# Only the kit's cell boundaries stay visible, lightly filled, and in the
+# README picture the signal routing.
 view.load_layer_props(layer_properties)
 node = view.begin_layers()
 while not node.at_end():
@@ -471,12 +505,25 @@ while not node.at_end():
     else:
         properties.visible = False
     node.next()
+if not record:
+    for number, name, color in ROUTING:
+        properties = pya.LayerPropertiesNode()
+        properties.source = f"{number}/0@1"
+        properties.name = name
+        properties.frame_color = color
+        properties.fill_color = color
+        properties.dither_pattern = 0
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
 
-# KLayout's stipples: 0 solid, 1 hollow, 5 light hatch
+# KLayout's stipples: 0 solid, 1 hollow, 5 light hatch. A layer further
+# down the list is drawn over those above it, so the halo comes before the
+# spare group marks.
 styles = {
     "die":        (0x202020, 0x202020, 1, 2, "die"),
     "tile":       (0x1b7a3a, 0x1b7a3a, 5, 2, "hrre_tile"),
     "macro":      (0xc86e00, 0xf0a030, 0, 1, "line buffer macro"),
+    "halo":       (0xffffff, 0xffffff, 0, 1, "mark halo"),
     "group":      (0xa00012, 0xe0001a, 0, 1, "spare group"),
     "used_group": (0x0a2a80, 0x1f5fe0, 0, 1, "group with used spares"),
     "group_box":  (0xe0001a, 0xe0001a, 1, 2, "spare group outline"),
@@ -488,6 +535,11 @@ styles = {
     "leader":     (0x000000, 0x000000, 0, 1, "role leader"),
     "text":       (0x000000, 0x000000, 1, 1, "labels"),
 }
+
+# Tiles are left hollow over the routing, so the top's wires over them show.
+if not record:
+    styles["tile"] = (0x1b7a3a, 0x1b7a3a, 1, 2, "hrre_tile")
+
 for key, (frame, fill, stipple, width, name) in styles.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layers[key]).layer}/0@1"

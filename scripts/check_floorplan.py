@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import re
 import sys
 from collections import defaultdict
@@ -14,6 +15,9 @@ TILE_ASPECT       = (1.8, 2.2)
 TILE_UTILIZATION  = (0.65, 0.75)
 TOP_ASPECT        = (2.3, 2.7)
 CHANNEL_MAX_UM    = 12.0
+TILE_MASTER       = "hrre_tile"
+TILE_CHANNEL_KEY  = "tile_channels"
+ROUNDING_UM       = 1e-6
 SLVT_SHARE_MAX    = 0.25
 CHAIN_SPREAD_MAX  = 0.10
 TILE_CHAINS       = 2
@@ -103,15 +107,39 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_blocks(paths):
+    blocks = set()
+    for path in paths:
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", open(path).read(), re.S | re.M):
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+                blocks.add(name)
+    return blocks
+
+
+def read_pending(path):
+    rows = {}
+    for line in open(path).read().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            key, _, text = line.partition(" ")
+            rows[key] = text.strip()
+    return rows
+
+
 # ---------------------------------------------------------------- checks
 class Report:
     def __init__(self):
         self.failures = []
+        self.listed = []
 
     def item(self, ok, text):
         print(("pass " if ok else "FAIL ") + text)
         if not ok:
             self.failures.append(text)
+
+    def open(self, text):
+        print("open " + text)
+        self.listed.append(text)
 
 
 def side_of(xy, die):
@@ -277,6 +305,84 @@ def check_tile(args, report):
     check_layer(report, args.settings, TILE_LAYER)
 
 
+def uncovered(low, high, covers):
+    spans = [(low, high)]
+    for start, end in covers:
+        pieces = []
+        for a, b in spans:
+            pieces += [(a, min(b, start)), (max(a, end), b)]
+        spans = [(a, b) for a, b in pieces if b - a > ROUNDING_UM]
+    return spans
+
+
+def tile_columns(tiles):
+    columns, index, reach = {}, -1, float("-inf")
+    for name, outline in sorted(tiles.items(), key=lambda item: item[1][0]):
+        if outline[0] >= reach - ROUNDING_UM:
+            index += 1
+        reach = max(reach, outline[2])
+        columns[name] = index
+    return columns
+
+
+def listed_width(pending):
+    """The first width the pending row gives, which is the widest channel between tiles it covers."""
+    if pending is None or TILE_CHANNEL_KEY not in pending:
+        return None
+    match = re.search(r"(\d+(?:\.\d+)?) um", pending[TILE_CHANNEL_KEY])
+    if not match:
+        raise ValueError(f"pending row {TILE_CHANNEL_KEY} gives no channel width in um")
+    return float(match[1])
+
+
+def check_tile_channels(report, design, sizes, block_masters, pending_path):
+    """Gap between every two tiles that face each other past the macros."""
+    tiles = {name: box(design, name, sizes) for name, (master, *_) in design["components"].items() if master == TILE_MASTER}
+    others = [box(design, name, sizes) for name, (master, *_) in design["components"].items()
+              if master in block_masters and master != TILE_MASTER]
+    if not tiles:
+        report.item(False, f"channels between tiles: no instance of {TILE_MASTER}")
+        return
+    listed = listed_width(read_pending(pending_path) if pending_path else None)
+
+    # The centre column stands between the middle two tile columns and holds
+    # logic, so it is no plain channel.
+    columns = tile_columns(tiles)
+    count = len(set(columns.values()))
+    centre = {count // 2 - 1, count // 2} if count % 2 == 0 else set()
+
+    measured = 0
+    names = sorted(tiles, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+    for first, second in itertools.permutations(names, 2):
+        near, far = tiles[first], tiles[second]
+        for axis in (0, 1):
+            across = 1 - axis
+            gap = far[axis] - near[axis + 2]
+            low, high = max(near[across], far[across]), min(near[across + 2], far[across + 2])
+            if gap < -ROUNDING_UM or high - low <= ROUNDING_UM:
+                continue
+            if axis == 0 and {columns[first], columns[second]} == centre:
+                continue
+            between = [outline for name, outline in tiles.items() if name not in (first, second)] + others
+            covers = sorted((outline[across], outline[across + 2]) for outline in between
+                            if outline[axis] < far[axis] - ROUNDING_UM and outline[axis + 2] > near[axis + 2] + ROUNDING_UM)
+            free = sum(end - start for start, end in uncovered(low, high, covers))
+            if free <= ROUNDING_UM:
+                continue
+
+            measured += 1
+            text = (f"channel between tiles {first} and {second} {gap:.2f} um along {free:.2f} um "
+                    f"with no macro between (limit {CHANNEL_MAX_UM})")
+            if gap <= CHANNEL_MAX_UM + ROUNDING_UM:
+                report.item(True, text)
+            elif listed is not None and round(gap, 2) <= listed:
+                report.open(f"{text}, listed as {TILE_CHANNEL_KEY} up to {listed} um")
+            else:
+                beyond = f", over the {listed} um of {TILE_CHANNEL_KEY}" if listed is not None else ""
+                report.item(False, text + beyond)
+    report.item(measured > 0, f"channels between tiles: {measured} measured, centre column excluded")
+
+
 def check_top(args, report):
     design = read_def(args.def_file)
     if args.reference:
@@ -327,6 +433,8 @@ def check_top(args, report):
         middle = min(b[2] for b in north) - max(b[4] for b in south)
         report.item(0 <= middle <= CHANNEL_MAX_UM, f"middle channel {middle:.2f} um")
 
+    check_tile_channels(report, design, sizes, read_lef_blocks(args.lef), args.pending)
+
     blocks = [name for name, (master, *_) in design["components"].items() if master in ("hrre_tile", "fakeregfile_128x64")]
     outlines = [box(design, name, sizes) for name in blocks]
     inside = 0
@@ -350,13 +458,15 @@ def main():
     parser.add_argument("--reference", help="placed DEF whose die, rows and pins the design must keep")
     parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
                         help="tile utilization range where the outline is kept from a reference")
+    parser.add_argument("--pending", help="open items, whose tile_channels row covers channels between tiles up to its width")
     args = parser.parse_args()
     report = Report()
     try:
         (check_tile if args.level == "tile" else check_top)(args, report)
     except (OSError, KeyError, TypeError, ValueError) as error:
         report.item(False, f"check could not run: {error!r}")
-    print(f"FLOORPLAN {'FAIL' if report.failures else 'PASS'} {args.level}: {len(report.failures)} failures")
+    listed = f", {len(report.listed)} listed in {args.pending}" if report.listed else ""
+    print(f"FLOORPLAN {'FAIL' if report.failures else 'PASS'} {args.level}: {len(report.failures)} failures{listed}")
     sys.exit(1 if report.failures else 0)
 
 

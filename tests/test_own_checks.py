@@ -88,40 +88,133 @@ def test_ir_sum_fails_without_ir_check():
     assert "the ir check did not run" in result.stdout
 
 
-def top_def(channel):
-    """A top of twelve tiles with their stacks, with the given channel after unit 0."""
+def top_def(channels, height=178.0, tile=(40.0, 80.0), stack=("_hi", "_lo")):
+    """Twelve tiles, each with its macro stack on the centre side, and the five gaps between units west to east."""
     orient = {0: "N", 1: "N", 2: "N", 3: "FN", 4: "FN", 5: "FN", 6: "FS", 7: "FS", 8: "FS", 9: "S", 10: "S", 11: "S"}
-    lines, x = [], 10.0
-    starts = []
+    tile_width, tile_height = tile
+    starts, x = [], 16.0
     for column in range(6):
         starts.append(x)
-        x += 49.36 + (channel if column == 0 else (80.0 if column == 2 else 8.0))
-    width = x + 2.0
+        x += tile_width + 1.0 + 8.36 + (channels[column] if column < 5 else 0.0)
+    width = x + 16.0
+
+    # macros listed from the stack's south end in the tile's own frame
+    components = []
     for k in range(12):
         column, south = k % 6, k >= 6
-        y = 4.0 if south else 94.0
+        y = 4.0 if south else height - 4.0 - tile_height
         tile_x = starts[column] if column < 3 else starts[column] + 9.36
-        stack_x = starts[column] + 41.0 if column < 3 else starts[column]
-        lines.append(f"- g_term[{k}].u_tile hrre_tile + PLACED ( {int(tile_x * 1000)} {int(y * 1000)} ) {orient[k]} ;")
-        for part, offset in (("lo", 40.0), ("hi", 6.0)):
-            offset = 80.0 - offset - 33.6 if south else offset
-            lines.append(f"- g_term[{k}].u_line_ram_{part}.u_regfile fakeregfile_128x64 + PLACED "
-                         f"( {int(stack_x * 1000)} {int((y + offset) * 1000)} ) {orient[k]} ;")
+        stack_x = starts[column] + tile_width + 1.0 if column < 3 else starts[column]
+        components.append(f"- g_term\\[{k}\\].u_tile hrre_tile + PLACED ( {dbu(tile_x)} {dbu(y)} ) {orient[k]} ;")
+        for position, part in enumerate(stack):
+            offset = 0.96 + 33.6 * position
+            offset = tile_height - offset - 33.6 if south else offset
+            components.append(f"- g_term\\[{k}\\].u_line_ram{part}.u_regfile fakeregfile_128x64 + PLACED "
+                              f"( {dbu(stack_x)} {dbu(y + offset)} ) {orient[k]} ;")
+
+    # scan chains: two through each tile, four of the top's own with no flop
+    pins, nets = [], []
+    for chain in range(28):
+        for index, port in enumerate((f"scan_in[{chain}]", f"scan_out[{chain}]")):
+            pins.append(f"- {port} + NET {port} + USE SIGNAL + LAYER M5 ( -12 -12 ) ( 12 12 ) "
+                        f"+ PLACED ( {dbu(20.0 + 12.0 * chain + 6.0 * index)} {dbu(height)} ) S ;")
+        if chain < 24:
+            block = f"g_term\\[{chain // 2}\\].u_tile"
+            nets.append(f"- scan_in_{chain} ( PIN scan_in[{chain}] ) ( {block} scan_in[{chain % 2}] ) ;")
+            nets.append(f"- scan_out_{chain} ( {block} scan_out[{chain % 2}] ) ( PIN scan_out[{chain}] ) ;")
+        else:
+            nets.append(f"- scan_{chain} ( PIN scan_in[{chain}] ) ( PIN scan_out[{chain}] ) ;")
+
     return "\n".join([
         "VERSION 5.8 ;", "DESIGN hrre_top ;", "UNITS DISTANCE MICRONS 1000 ;",
-        f"DIEAREA ( 0 0 ) ( {int(width * 1000)} 250000 ) ;",
-        f"COMPONENTS {len(lines)} ;", *lines, "END COMPONENTS",
-        "PINS 0 ;", "END PINS", "NETS 0 ;", "END NETS", "END DESIGN", ""])
+        f"DIEAREA ( 0 0 ) ( {dbu(width)} {dbu(height)} ) ;",
+        f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+        f"PINS {len(pins)} ;", *pins, "END PINS", f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
+
+
+def dbu(value):
+    return round(value * 1000)
+
+
+def check_top(tmp_path, channels, *options, lef="blocks.lef", **shape):
+    (tmp_path / "top.def").write_text(top_def(channels, **shape))
+    return run("check_floorplan.py", "top", tmp_path / "top.def", "--lef", CASES / lef,
+               "--settings", CASES / "top_config.mk", *options)
 
 
 def test_floorplan_fails_wide_channel_and_aspect(tmp_path):
-    (tmp_path / "top.def").write_text(top_def(20.0))
-    (tmp_path / "config.mk").write_text("hrre_top_MAX_ROUTING_LAYER = M7\n")
-    result = run("check_floorplan.py", "top", tmp_path / "top.def", "--lef", CASES / "blocks.lef",
-                 "--settings", tmp_path / "config.mk")
+    result = check_top(tmp_path, [20.0, 8.0, 80.0, 8.0, 8.0], height=250.0)
     assert result.returncode == 1
     assert "FAIL aspect ratio" in result.stdout, result.stdout
     assert "FAIL channels between units [20.0" in result.stdout, result.stdout
+
+
+# ---------------------------------------------------------------- channels between tiles
+RELEASED = [8.0, 8.0, 100.0, 8.0, 8.0]
+TIGHT    = [2.6, 2.6, 100.0, 2.6, 2.6]
+
+
+def test_floorplan_passes_tight_tiles(tmp_path):
+    result = check_top(tmp_path, TIGHT)
+    assert result.returncode == 0, result.stdout
+    assert "pass channel between tiles g_term[0].u_tile and g_term[1].u_tile 11.96 um along 12.80 um" in result.stdout
+    assert "pass channel between tiles g_term[6].u_tile and g_term[0].u_tile 10.00 um along 40.00 um" in result.stdout
+    assert "pass channels between tiles: 14 measured, centre column excluded" in result.stdout
+    assert "FLOORPLAN PASS top: 0 failures\n" in result.stdout
+
+
+def test_floorplan_fails_wide_gap_beside_stacks(tmp_path):
+    result = check_top(tmp_path, RELEASED)
+    assert result.returncode == 1
+    assert "pass channels between units [8.0, 8.0, 100.0, 8.0, 8.0] um" in result.stdout, result.stdout
+    assert "FAIL channel between tiles g_term[0].u_tile and g_term[1].u_tile 17.36 um along 12.80 um" in result.stdout
+    assert result.stdout.count("FAIL channel between tiles") == 8
+    assert "FLOORPLAN FAIL top: 8 failures" in result.stdout
+
+
+def test_floorplan_fails_wide_gap_without_pending_row(tmp_path):
+    result = check_top(tmp_path, RELEASED, "--pending", CASES / "pending_other")
+    assert result.returncode == 1
+    assert "FLOORPLAN FAIL top: 8 failures" in result.stdout, result.stdout
+
+
+def test_floorplan_lists_pending_wide_gap(tmp_path):
+    result = check_top(tmp_path, RELEASED, "--pending", CASES / "pending_channels")
+    assert result.returncode == 0, result.stdout
+    assert ("open channel between tiles g_term[0].u_tile and g_term[1].u_tile 17.36 um along 12.80 um "
+            "with no macro between (limit 12.0), listed as tile_channels up to 17.36 um") in result.stdout
+    assert f"FLOORPLAN PASS top: 0 failures, 8 listed in {CASES / 'pending_channels'}" in result.stdout
+
+
+def test_floorplan_fails_gap_over_listed_width(tmp_path):
+    result = check_top(tmp_path, [8.0, 9.0, 100.0, 8.0, 8.0], "--pending", CASES / "pending_channels")
+    assert result.returncode == 1
+    assert ("FAIL channel between tiles g_term[1].u_tile and g_term[2].u_tile 18.36 um along 12.80 um "
+            "with no macro between (limit 12.0), over the 17.36 um of tile_channels") in result.stdout, result.stdout
+    assert "FLOORPLAN FAIL top: 2 failures, 6 listed" in result.stdout
+
+
+def test_floorplan_fails_pending_row_without_width(tmp_path):
+    result = check_top(tmp_path, RELEASED, "--pending", CASES / "pending_channels_unsized")
+    assert result.returncode == 1
+    assert "check could not run" in result.stdout and "gives no channel width" in result.stdout
+
+
+def test_floorplan_fails_missing_pending_file(tmp_path):
+    result = check_top(tmp_path, TIGHT, "--pending", tmp_path / "missing")
+    assert result.returncode == 1
+    assert "check could not run" in result.stdout
+
+
+def test_floorplan_measures_derivative_tiles(tmp_path):
+    """Derivative 3T: one macro beside each smaller tile."""
+    shape = dict(height=144.4, tile=(31.6, 63.2), stack=("",), lef="blocks_3t.lef")
+    result = check_top(tmp_path, TIGHT, **shape)
+    assert "pass channel between tiles g_term[0].u_tile and g_term[1].u_tile 11.96 um along 29.60 um" in result.stdout
+    assert "FAIL channel between tiles" not in result.stdout, result.stdout
+    result = check_top(tmp_path, [4.0, 2.6, 72.0, 2.6, 2.6], **shape)
+    assert "FAIL channel between tiles g_term[0].u_tile and g_term[1].u_tile 13.36 um along 29.60 um" in result.stdout
+    assert result.stdout.count("FAIL channel between tiles") == 2
 
 
 # ---------------------------------------------------------------- power breakdown

@@ -184,7 +184,7 @@ reserved-flow-gate: reserved-gds
 
 reserved-floorplan-check: reserved-gds
 	$(PYTHON) scripts/check_floorplan.py top $(RESERVED)/final.def --lef $(RESERVED_LEFS) \
-	  --settings flow/hrre_top_1600/config.mk --reference $(BUILD)/hrre_top/6_dplace.def
+	  --settings flow/hrre_top_1600/config.mk --reference $(BUILD)/hrre_top/6_dplace.def --pending signoff/pending
 
 # Spares used by the ECO and those left in each region
 reserved-spare-check: reserved-gds

@@ -1,0 +1,1 @@
+hrre_top_MAX_ROUTING_LAYER = M7
