@@ -27,6 +27,12 @@ hrre_top_1600_NETLIST   = $(BUILD)/hrre_top_1600/final.v
 hrre_top_1600_reserved_DATABASE = $(BUILD)/hrre_top_1600_reserved/final.odb
 hrre_top_1600_reserved_NETLIST  = $(BUILD)/hrre_top_1600_reserved/final.v
 
+# Both levels of derivative 3T are checked against its patched RTL.
+hrre_tile_3tap_DATABASE = $(BUILD)/hrre_tile_3tap/final.odb
+hrre_tile_3tap_NETLIST  = $(BUILD)/hrre_tile_3tap/final.v
+hrre_top_3tap_DATABASE  = $(BUILD)/hrre_top_3tap/final.odb
+hrre_top_3tap_NETLIST   = $(BUILD)/hrre_top_3tap/final.v
+
 $(STAMPS)/6_netlist.md5: FORCE
 	$(call stamp,$(BUILD)/$*/6_dplace.odb flow/write_netlist.tcl,)
 
@@ -38,6 +44,8 @@ $(BUILD)/hrre_tile/6_dplace.v $(BUILD)/hrre_top/6_dplace.v: $(BUILD)/%/6_dplace.
 hrre_tile_1600_SPARES         = 1
 hrre_top_1600_SPARES          = 1
 hrre_top_1600_reserved_SPARES = 1
+hrre_tile_3tap_SPARES         = 1
+hrre_top_3tap_SPARES          = 1
 
 # ---------------------------------------------------------------- settings
 EQCHECK_THREADS  = 4
@@ -48,6 +56,8 @@ hrre_top_flare_DESIGN = eco/flare_offset/design.json
 hrre_tile_1600_DESIGN = designs/hrre_tile_1600.json
 hrre_top_1600_DESIGN  = designs/hrre_top_1600.json
 hrre_top_1600_reserved_DESIGN = eco/reserved_header/design.json
+hrre_tile_3tap_DESIGN = designs/hrre_tile_3tap.json
+hrre_top_3tap_DESIGN  = designs/hrre_top_3tap.json
 
 # Module name of a level
 level_top = $(or $($(1)_TOP),$(1))
@@ -65,8 +75,9 @@ empty :=
 space := $(empty) $(empty)
 
 # ---------------------------------------------------------------- targets
-.PHONY: equivalence equivalence-flare equivalence-1600 equivalence-reserved eqcheck eqcheck-tile eqcheck-top \
-        eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600 eqcheck-top_1600_reserved
+.PHONY: equivalence equivalence-flare equivalence-1600 equivalence-reserved equivalence-3tap eqcheck eqcheck-tile \
+        eqcheck-top eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600 eqcheck-top_1600_reserved eqcheck-tile_3tap \
+        eqcheck-top_3tap
 
 equivalence: eqcheck
 
@@ -79,10 +90,14 @@ equivalence-1600: eqcheck-tile_1600 eqcheck-top_1600
 # The reserved header ECO's top against revision 1.2's RTL
 equivalence-reserved: eqcheck-top_1600_reserved
 
+# Both levels of derivative 3T against its patched RTL
+equivalence-3tap: eqcheck-tile_3tap eqcheck-top_3tap
+
 eqcheck: eqcheck-tile eqcheck-top
 
 # A level without its database fails here, plainly.
-eqcheck-tile eqcheck-top eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600 eqcheck-top_1600_reserved: eqcheck-%:
+eqcheck-tile eqcheck-top eqcheck-top_flare eqcheck-tile_1600 eqcheck-top_1600 eqcheck-top_1600_reserved \
+eqcheck-tile_3tap eqcheck-top_3tap: eqcheck-%:
 	@test -f $(hrre_$*_DATABASE) || { echo "eqcheck-$*: $(hrre_$*_DATABASE) is missing, so hrre_$* has no netlist to check"; exit 1; }
 	@$(MAKE) --no-print-directory $(BUILD)/hrre_$*/eqcheck/pass
 
@@ -116,6 +131,8 @@ $(BUILD)/hrre_top_flare/eqcheck/netlist.md5: $(hrre_top_flare_NETLIST)
 $(BUILD)/hrre_tile_1600/eqcheck/netlist.md5: $(hrre_tile_1600_NETLIST)
 $(BUILD)/hrre_top_1600/eqcheck/netlist.md5: $(hrre_top_1600_NETLIST)
 $(BUILD)/hrre_top_1600_reserved/eqcheck/netlist.md5: $(hrre_top_1600_reserved_NETLIST)
+$(BUILD)/hrre_tile_3tap/eqcheck/netlist.md5: $(hrre_tile_3tap_NETLIST)
+$(BUILD)/hrre_top_3tap/eqcheck/netlist.md5: $(hrre_top_3tap_NETLIST)
 $(EQCHECK_DIR)/netlist.md5: FORCE
 	$(call stamp,$($*_NETLIST),)
 

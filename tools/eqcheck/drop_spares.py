@@ -60,11 +60,19 @@ def drop_spares(text):
     text = "".join(pieces)
 
     # The chain runs on past a dropped flop: its output net's loads take its
-    # scan input instead, so that no scan input is left undriven.
+    # scan input instead, so that no scan input is left undriven. Where
+    # dropped flops follow each other on a chain, the loads take the scan
+    # input of the first of them.
+    bypass = {}
     for name in dropped:
         master, pins, _ = spares[name]
         if pins.get("QN") and pins.get("SI"):
-            text = re.sub(rf"\(\s*{re.escape(pins['QN'])}\s*\)", f"({pins['SI']})", text)
+            bypass[pins["QN"]] = pins["SI"]
+    for output in bypass:
+        source = bypass[output]
+        while source in bypass:
+            source = bypass[source]
+        text = re.sub(rf"\(\s*{re.escape(output)}\s*\)", f"({source})", text)
     print(f"drop_spares: {len(dropped)} of {len(spares)} spare cells left out, "
           f"{len(spares) - len(dropped)} kept")
     return text
