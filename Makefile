@@ -299,6 +299,7 @@ include tools/equivalence.mk tools/simulation.mk flow/flat.mk
 include eco/flare_offset/eco.mk
 include flow/grade.mk
 include eco/reserved_header/eco.mk
+include derivative/derivative.mk
 
 PYTHON    ?= python3
 SIGNOFF    = signoff
@@ -309,7 +310,7 @@ LEVELS     = hrre_tile hrre_top
 
 # Model and own-check tests
 test-model:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests tools/eqcheck
 
 # Bench, coverage and mutants at both levels
 bench-ci:
