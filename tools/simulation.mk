@@ -118,7 +118,8 @@ four-state-sim-rtl four-state-sim-netlist: four-state-sim-%:
 # Each mutant is applied to its own copy of a source tree, and one case must
 # fail on it. The unchanged copy runs first and must pass, so that a bench
 # that can't run is never counted as a catch. Arguments: target, folder of
-# patches, source tree, case, clock period in ns.
+# patches, source tree, case, clock period in ns, and the folder of cases
+# in the source tree where it is not tests/cases.
 MUTANT_TB = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv tb/hrre_tb.sv
 
 define run_mutants
@@ -134,7 +135,7 @@ for patch in unchanged $$patches; do \
   fi; \
   printf "$$work/%s\n" $(hrre_top_RTL) $(MUTANT_TB) > $$work/files.f; \
   $(SIM) -f $$work/files.f --top hrre_tb +test=$(4) \
-    +cases=$(abspath $(3))/tests/cases +period_ns=$(5) > $$work/sim.log 2>&1; \
+    +cases=$(abspath $(3))/$(or $(6),tests/cases) +period_ns=$(5) > $$work/sim.log 2>&1; \
   verdict=$$(grep -oE '^BENCH (PASS|FAIL)' $$work/sim.log | tail -n 1); \
   expected="BENCH FAIL"; test $$patch = unchanged && expected="BENCH PASS"; \
   reference=$$(grep -c '^MISMATCH .*: reference tile:' $$work/sim.log); \
@@ -153,7 +154,7 @@ test $$failures -eq 0
 endef
 
 # Revision 1.2's parser term, on the patched sources
-.PHONY: reserved-mutants tile-mutants
+.PHONY: reserved-mutants tile-mutants tile-mutants-3tap
 
 reserved-mutants: reserved-src
 	$(call run_mutants,reserved-mutants,tests/cases/reserved_mutants,$(RESERVED_SRC),reserved_header,0.625)
@@ -161,3 +162,7 @@ reserved-mutants: reserved-src
 # The tile's control changes that no top port shows, on the released sources
 tile-mutants:
 	$(call run_mutants,tile-mutants,tests/cases/tile_mutants,.,resets_back_to_back,0.709)
+
+# The same changes on derivative 3T's sources, whose tile RTL they fit
+tile-mutants-3tap: deriv-src
+	$(call run_mutants,tile-mutants-3tap,tests/cases/tile_mutants,$(DERIV_SRC),resets_back_to_back,0.709,tests/cases/3tap)
