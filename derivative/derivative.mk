@@ -47,7 +47,8 @@ cases-3tap-check: deriv-src
 
 # ---------------------------------------------------------------- bench
 # The patched model's own tests, then the bench, coverage and mutants of
-# both levels on the patched sources.
+# both levels on the patched sources, and the tile's hand-written control
+# mutants that stand in for the top's survivors.
 DERIV_SIGNOFF = signoff/hrre_tile_3tap.toml signoff/hrre_top_3tap.toml
 
 .PHONY: deriv-bench-ci cases-3tap-check
@@ -56,3 +57,4 @@ deriv-bench-ci: deriv-src cases-3tap-check
 	for config in $(DERIV_SIGNOFF); do \
 	  $(SIGNOFF) run $$config --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$$(basename $$config .toml).bench || exit 1; \
 	done
+	$(MAKE) --no-print-directory tile-mutants-3tap
