@@ -151,7 +151,7 @@ $(BUILD)/%/reports/7_report.rpt: $(STAMPS)/7_report.md5
 # and detailed routing and a repair round on extracted parasitics, to fill
 # and its final database, netlist, parasitics and GDS. These stages load
 # the typical corner too, at which clock slew is judged.
-ROUTED_LEVELS = hrre_tile hrre_top hrre_tile_1600 hrre_top_1600
+ROUTED_LEVELS = hrre_tile hrre_top hrre_tile_1600 hrre_top_1600 hrre_tile_3tap hrre_top_3tap
 ROUTE_CORNERS = ss ff tt
 ROUTE_KIT     = $(LAYOUT_KIT) flow/summary.tcl flow/repair.tcl
 ROUTE_STAGE   = CORNERS='$(ROUTE_CORNERS)' HOLD_MARGIN=$($*_HOLD_MARGIN) SETUP_MARGIN=$($*_SETUP_MARGIN)
@@ -300,6 +300,7 @@ include eco/flare_offset/eco.mk
 include flow/grade.mk
 include eco/reserved_header/eco.mk
 include derivative/derivative.mk
+include flow/derivative.mk
 
 PYTHON    ?= python3
 SIGNOFF    = signoff
@@ -342,11 +343,12 @@ flow-gate: flow-ci
 	  $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/11_final.rpt)
 
 ci: test-model bench-ci flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim \
-    flare-ci grade-ci reserved-ci
+    flare-ci grade-ci reserved-ci deriv-ci-all
 
-# The same checks in two runs side by side: the model tests and benches,
-# which read only sources, beside the layouts and their checks, each run
-# in its own order. The patched sources come first, since both read them.
+# The same checks in three runs side by side: the model tests and benches,
+# which read only sources, beside the layouts and their checks, and beside
+# derivative 3T's bench and layouts, each run in its own order. The patched
+# sources come first, since more than one run reads them.
 CI_BENCHES = test-model bench-ci flare-bench-ci grade-bench-ci reserved-bench-ci
 CI_LAYOUTS = flow-ci early-ci floorplan-check flow-gate equivalence flat-timing scan-shift-sim four-state-sim \
              flare-gds flare-early-ci flare-frozen-check flare-flow-gate flare-floorplan-check equivalence-flare \
@@ -354,11 +356,18 @@ CI_LAYOUTS = flow-ci early-ci floorplan-check flow-gate equivalence flat-timing 
              equivalence-1600 \
              reserved-gds reserved-start-probe reserved-early-ci reserved-frozen-check reserved-flow-gate \
              reserved-spare-check equivalence-reserved
+CI_DERIVATIVE = deriv-bench-ci flow-3tap deriv-early-ci deriv-flow-gate deriv-floorplan-check deriv-spare-check \
+                deriv-vt-share deriv-power-check equivalence-3tap
 
-.PHONY: ci-parallel ci-benches ci-layouts
+.PHONY: ci-parallel ci-benches ci-layouts ci-derivative deriv-ci-all
 ci-parallel:
-	$(MAKE) --no-print-directory flare-src reserved-src
-	$(MAKE) --no-print-directory -j2 --output-sync=line ci-benches ci-layouts
+	$(MAKE) --no-print-directory flare-src reserved-src deriv-src
+	$(MAKE) --no-print-directory -j3 --output-sync=line ci-benches ci-layouts ci-derivative
+
+deriv-ci-all: $(CI_DERIVATIVE)
+
+ci-derivative:
+	$(MAKE) --no-print-directory -j1 $(CI_DERIVATIVE)
 
 ci-benches:
 	$(MAKE) --no-print-directory -j1 $(CI_BENCHES)

@@ -284,10 +284,16 @@ if {$clock_tree_built} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set spread [format "%.1f..%.1f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     regsub {\.u_tile$} $tile {} unit
-    foreach part {lo hi} {
+    set macros {}
+    foreach cell [get_cells -quiet "$unit.u_line_ram*.u_regfile"] {
+      lappend macros [get_full_name $cell]
+    }
+    set macros [lsort $macros]
+    if {![llength $macros]} { error "flat timing: $unit has no line-buffer macro" }
+    foreach macro $macros {
       foreach clock_pin {wclk rclk} {
-        set pin [get_pins -quiet "$unit.u_line_ram_$part.u_regfile/$clock_pin"]
-        if {![llength $pin]} { error "flat timing: $unit.u_line_ram_$part has no $clock_pin" }
+        set pin [get_pins -quiet "$macro/$clock_pin"]
+        if {![llength $pin]} { error "flat timing: $macro has no $clock_pin" }
         set arrival [get_property $pin arrival_max_rise]
         set offset  [expr {$mean - $arrival}]
         lappend offsets $offset

@@ -402,11 +402,11 @@ def check_top(args, report):
         report.item(orient == TILE_ORIENT[k], f"tile {k} orientation {orient}, {TILE_ORIENT[k]} wanted")
         tile_box = box(design, tile, sizes)
         stack = []
-        for part in ("lo", "hi"):
-            macro = f"g_term[{k}].u_line_ram_{part}.u_regfile"
-            if macro not in design["components"]:
-                report.item(False, f"macro {macro} missing")
-                continue
+        macros = sorted(name for name in design["components"]
+                        if re.fullmatch(rf"g_term\[{k}\]\.u_line_ram\w*\.u_regfile", name))
+        report.item(len(macros) == args.macros_per_tile,
+                    f"tile {k} line-buffer macros {len(macros)}, {args.macros_per_tile} wanted")
+        for macro in macros:
             macro_orient = design["components"][macro][3]
             report.item(macro_orient == orient, f"macro {macro} orientation {macro_orient}, tile's {orient}")
             macro_box = box(design, macro, sizes)
@@ -414,8 +414,8 @@ def check_top(args, report):
             gap = macro_box[0] - tile_box[2] if k % 6 < 3 else tile_box[0] - macro_box[2]
             report.item(facing and gap <= CHANNEL_MAX_UM, f"macro {macro} on the tile's centre side, seam {gap:.2f} um")
             stack.append(macro_box)
-        if len(stack) == 2:
-            lo_north = stack[0][1] > stack[1][1]
+        if len(stack) == 2 and macros == [f"g_term[{k}].u_line_ram_{part}.u_regfile" for part in ("hi", "lo")]:
+            lo_north = stack[1][1] > stack[0][1]
             wanted = (k < 6) == LO_NORTH_IN_R0
             report.item(lo_north == wanted, f"tile {k} stack order, low macro {'north' if lo_north else 'south'}")
         units_boxes.append((k, min([tile_box[0]] + [b[0] for b in stack]), tile_box[1], max([tile_box[2]] + [b[2] for b in stack]), tile_box[3]))
@@ -458,6 +458,7 @@ def main():
     parser.add_argument("--reference", help="placed DEF whose die, rows and pins the design must keep")
     parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
                         help="tile utilization range where the outline is kept from a reference")
+    parser.add_argument("--macros-per-tile", type=int, default=2, help="line-buffer macros beside each tile")
     parser.add_argument("--pending", help="open items, whose tile_channels row covers channels between tiles up to its width")
     args = parser.parse_args()
     report = Report()

@@ -53,7 +53,7 @@ output_ns = [-0.025, 0.240]
 [[timing.port]]
 name      = ["term_*"]
 modes     = ["func"]
-output_ns = [-0.020, 0.320]
+output_ns = [-0.020, 0.340]
 
 [[timing.port]]
 name      = ["scan_out*"]
@@ -68,7 +68,7 @@ input_ns = [0.080, 1.0]
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["scan_shift"]
-input_ns = [-0.020, 1.0]
+input_ns = [-0.025, 1.0]
 
 [[timing.port]]
 name      = ["lb_rd_en", "lb_rd_addr*", "lb_wr_*"]

@@ -217,6 +217,16 @@ def test_floorplan_measures_derivative_tiles(tmp_path):
     assert result.stdout.count("FAIL channel between tiles") == 2
 
 
+def test_floorplan_counts_macros_beside_each_tile(tmp_path):
+    shape = dict(height=144.4, tile=(31.6, 63.2), stack=("",), lef="blocks_3t.lef")
+    result = check_top(tmp_path, TIGHT, "--macros-per-tile", "1", **shape)
+    assert "pass tile 0 line-buffer macros 1, 1 wanted" in result.stdout
+    assert "FAIL macro" not in result.stdout and "line-buffer macros 1, 1 wanted" in result.stdout
+    result = check_top(tmp_path, TIGHT, **shape)
+    assert result.returncode == 1
+    assert result.stdout.count("FAIL tile") == 12 and "line-buffer macros 1, 2 wanted" in result.stdout
+
+
 # ---------------------------------------------------------------- power breakdown
 def breakdown(report, tmp_path, instances=None):
     top, tile = tmp_path / "top", tmp_path / "tile"
