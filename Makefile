@@ -414,20 +414,24 @@ SIGNOFF_OUT = $(BUILD)/signoff
 
 # The tile first, since the top's levels check reads the tile's verdict.
 # The flare offset ECO's top is signed off after the released top, then
-# base B's tile and top of grade 1600 and the reserved header ECO's top.
-# The project's own checks run on every top.
-signoff: flow-ci flare-gds flow-1600 reserved-gds
+# base B's tile and top of grade 1600, the reserved header ECO's top, and
+# derivative 3T's tile and top. The project's own checks run on every top.
+signoff: flow-ci flare-gds flow-1600 reserved-gds flow-3tap
 	$(SIGNOFF) run signoff/hrre_tile.toml; tile=$$?; \
 	$(SIGNOFF) run signoff/hrre_top.toml; top=$$?; \
 	$(SIGNOFF) run $(FLARE_SIGNOFF); flare=$$?; \
 	$(SIGNOFF) run signoff/hrre_tile_1600.toml; grade_tile=$$?; \
 	$(SIGNOFF) run signoff/hrre_top_1600.toml; grade_top=$$?; \
 	$(SIGNOFF) run $(RESERVED_SIGNOFF); reserved=$$?; \
+	$(SIGNOFF) run signoff/hrre_tile_3tap.toml; deriv_tile=$$?; \
+	$(SIGNOFF) run signoff/hrre_top_3tap.toml; deriv_top=$$?; \
 	$(MAKE) --no-print-directory ir-sum floorplan-check flat-timing scan-shift-sim four-state-sim tile-mutants || exit 1; \
 	$(MAKE) --no-print-directory flare-checks || exit 1; \
 	$(MAKE) --no-print-directory grade-checks || exit 1; \
 	$(MAKE) --no-print-directory reserved-checks || exit 1; \
-	test $$tile -eq 0 -a $$top -eq 0 -a $$flare -eq 0 -a $$grade_tile -eq 0 -a $$grade_top -eq 0 -a $$reserved -eq 0
+	$(MAKE) --no-print-directory deriv-sum deriv-checks equivalence-3tap || exit 1; \
+	test $$tile -eq 0 -a $$top -eq 0 -a $$flare -eq 0 -a $$grade_tile -eq 0 -a $$grade_top -eq 0 -a $$reserved -eq 0 \
+	  -a $$deriv_tile -eq 0 -a $$deriv_top -eq 0
 
 # Static drops of the two levels add per rail.
 ir-sum:

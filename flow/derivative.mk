@@ -223,9 +223,11 @@ deriv-ci: flow-3tap deriv-early-ci deriv-flow-gate deriv-checks
 # ---------------------------------------------------------------- sign-off
 # The tile first, since the top's levels check reads its verdict, then the
 # IR sum of both levels and the derivative's own checks.
+deriv-sum:
+	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/hrre_tile_3tap/report.json $(SIGNOFF_OUT)/hrre_top_3tap/report.json
+
 signoff-3tap: flow-3tap
 	$(SIGNOFF) run signoff/hrre_tile_3tap.toml; tile=$$?; \
 	$(SIGNOFF) run signoff/hrre_top_3tap.toml; top=$$?; \
-	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/hrre_tile_3tap/report.json $(SIGNOFF_OUT)/hrre_top_3tap/report.json || exit 1; \
-	$(MAKE) --no-print-directory deriv-checks equivalence-3tap || exit 1; \
+	$(MAKE) --no-print-directory deriv-sum deriv-checks equivalence-3tap || exit 1; \
 	test $$tile -eq 0 -a $$top -eq 0
