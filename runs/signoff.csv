@@ -27,6 +27,20 @@ hrre_tile_1600,setup_slack_ns,0.007459
 hrre_tile_1600,synth_cells,15748
 hrre_tile_1600,timed_endpoints,8558
 hrre_tile_1600,wire_length_um,63306.8
+hrre_tile_3tap,bench_latency_max_cycles,23
+hrre_tile_3tap,bench_pixels_per_cycle,1
+hrre_tile_3tap,cell_area_um2,1448.35
+hrre_tile_3tap,core_area_um2,1946.69
+hrre_tile_3tap,die_area_um2,2048.93
+hrre_tile_3tap,excepted_endpoints,0
+hrre_tile_3tap,exceptions,2
+hrre_tile_3tap,hold_slack_ns,0.011337
+hrre_tile_3tap,period_ns,0.709
+hrre_tile_3tap,power_mw,3.85866
+hrre_tile_3tap,setup_slack_ns,0.011822
+hrre_tile_3tap,synth_cells,8444
+hrre_tile_3tap,timed_endpoints,5642
+hrre_tile_3tap,wire_length_um,36241.5
 hrre_top,bench_latency_max_cycles,23
 hrre_top,bench_pixels_per_cycle,1
 hrre_top,cell_area_um2,4554.68
@@ -69,6 +83,20 @@ hrre_top_1600_reserved,setup_slack_ns,0.022144
 hrre_top_1600_reserved,synth_cells,27530
 hrre_top_1600_reserved,timed_endpoints,18438
 hrre_top_1600_reserved,wire_length_um,283882
+hrre_top_3tap,bench_latency_max_cycles,23
+hrre_top_3tap,bench_pixels_per_cycle,1
+hrre_top_3tap,cell_area_um2,4437.9
+hrre_top_3tap,core_area_um2,58833.7
+hrre_top_3tap,die_area_um2,59416.1
+hrre_top_3tap,excepted_endpoints,0
+hrre_top_3tap,exceptions,2
+hrre_top_3tap,hold_slack_ns,0.011172
+hrre_top_3tap,period_ns,0.709
+hrre_top_3tap,power_mw,186.812
+hrre_top_3tap,setup_slack_ns,0.013204
+hrre_top_3tap,synth_cells,23682
+hrre_top_3tap,timed_endpoints,15326
+hrre_top_3tap,wire_length_um,214986
 hrre_top_flare,bench_latency_max_cycles,23
 hrre_top_flare,bench_pixels_per_cycle,1
 hrre_top_flare,cell_area_um2,4593.94
