@@ -131,3 +131,37 @@ R23   tying a spare flop's scan enable would stop     low       the spare flop's
       output open fails on every chained spare flop             tied, and the spare check tests its output only     ``tests/test_spare_check.py``
                                                                 for loads beyond the chain
 ====  ==============================================  ========  ==================================================  ==========================================
+
+4 Derivative 3T
+===============
+
+The plan of derivative 3T was reviewed the same way against the
+requirements and the plan. Its findings and their fixes are listed below.
+
+====  ==============================================  ========  ==================================================  ==========================================
+id    failing case                                    severity  fix or reason for none                              covered by
+====  ==============================================  ========  ==================================================  ==========================================
+R24   the top's chains keep about 720 flops while a   medium    no chain crosses the tile boundary, the top's       scan shift of the derivative's routed
+      derivative tile chain falls to about 675, so a            chains set the shift length, each level's chains    netlists through every chain (tile 674 and
+      shift length planned from the tile chains is              are balanced within 10%, and the specification      675, top 719 and 720, run 027); the
+      short                                                     gives each level's lengths (specification, section  floorplan check's chain spread
+                                                                17.5)
+R25   with the release's 8 um channels, derivative    medium    channels between units of 2.6 um, and the           ``make deriv-floorplan-check`` (11.92 to
+      tiles stand 17.36 um apart where the macro                floorplan check measures from tile to tile          11.96 um); the channel trial with 8 um
+      does not cover the edge, and a unit-to-unit               wherever no macro stands between (specification,    channels fails (17.34 to 17.39 um, run
+      check passes it                                           section 17.6)                                       025); ``tests/test_own_checks.py``; the
+                                                                                                                    released tops' 17.38 um listed as
+                                                                                                                    ``tile_channels``
+R26   the centre column shrank to about 12,900 um2    medium    the centre keeps the release's 14,500 um2 unless a  the trial global route of the placed top
+      with the height, and the stated outline did               trial global route shows that less will do, and     (no overflow, centre +31.6 ps, run 025);
+      not add up                                                the outline joins the limits at the RTL freeze      the built centre of 14,508 um2; the
+                                                                (specification, sections 17.6 and 17.10)            outlines in section 17.10
+R27   the macro's seam, track alignment and clock     low       a 1.0 um seam without rows, line-buffer pins on     flat timing's macro offsets (55.9 to 58.3
+      rested on sections that the plan lacked, with             the M4 tracks of the macro's pins, the macro at     ps SS, 39.7 to 41.2 ps FF, 0 of 1,536 nets
+      heads far from the middle channel                         the middle-channel end of the edge, and the branch  hold-buffered, run 027); the floorplan
+                                                                head in the middle channel (specification,          check's seams of 1.00 um
+                                                                sections 17.6 and 17.7)
+R28   one RTL with a generate on the word width       low       the derivative is its own patched source with one   ``make equivalence-3tap`` (both levels
+      would build only its three-tap branch, so the             ``u_line_ram`` per tile and its own equivalence     EQUIVALENT); the released levels rebuilt
+      two-macro branch would never be proved                    check; the released sources stay as they are        unchanged in CI
+====  ==============================================  ========  ==================================================  ==========================================

@@ -28,7 +28,8 @@ every cycle.
 
 The sizing parameter ``TAPS`` is 5 in this release. Figures below that depend
 on it are given for 5, with the general rule where it matters. The halo is
-``H = (TAPS - 1) / 2 = 2``.
+``H = (TAPS - 1) / 2 = 2``. Derivative 3T sets ``TAPS`` to 3, and section 10
+gives the facts that change with it.
 
 2 Ports
 =======
@@ -411,3 +412,96 @@ different words in one cycle is free. The read data of a cycle with
 the cycle-by-cycle input (``rst_n``, ``in_valid``, ``in_data``, ``in_sot``,
 ``in_eol``) and gives the outputs of every cycle, which the testbench
 compares with the design in every cycle.
+
+10 Derivative 3T
+================
+
+Derivative 3T is revision 1.2 with ``TAPS`` = 3, so the halo is ``H = 1``.
+Its ports and their names, the modes ``func`` and ``scan_shift``, the clocks
+``core_clk`` (709 ps) and ``scan_clk`` (5.0 ns) on ``clk``, and the port
+budgets are as released. Sections 2 to 9 apply with ``TAPS`` = 3, and the
+facts that change are given below.
+
+10.1 Output stream
+------------------
+
+For every coverage tile the derivative sends 126 x 126 output pixels, (y, x)
+with 1 <= y, x <= 126, in raster order. ``out_sot`` is 1 for pixel (1, 1)
+and ``out_eol`` for pixels (y, 126). The beat that completes output pixel
+(y, x) is coverage pixel (y + 1, x + 1), and the pixel is on the output
+exactly 23 cycles after that beat, in every kernel grouping.
+
+10.2 Coefficient banks
+----------------------
+
+The row and column coefficient banks hold ``2 * TAPS`` = 6 items. Their
+targets are listed below. Items 6 and above of a packet to these targets
+are discarded, and the other targets are as in section 5.1.
+
+================  ===========================  =====  =========================
+target [13:8]     bank                         size   item i, payload bits
+================  ===========================  =====  =========================
+0x00 + k (0-11)   row coefficients of term k   6      tap i/2, I if i even,
+                                                      Q if i odd; [9:0] signed
+0x10 + k (0-11)   column coefficients, term k  6      as above
+================  ===========================  =====  =========================
+
+The top writes only items 0 to 5 to the tiles, so ``cfg_addr[4:0]`` of
+section 5.3 runs from 0 to 5.
+
+10.3 Arithmetic
+---------------
+
+Rounding, saturation and every stage after the column result are as in
+section 6. The two stages whose sums change are listed below, with ``t``
+from 0 to 2.
+
+=====================  ================================================  =====  ==============
+stage                  exact value                                       shift  output
+=====================  ================================================  =====  ==============
+row result R(r, c)     sum over t of a[t] * p(r, c - 1 + t)              4      14-bit signed
+                       (complex a, real p)                                      I and Q
+column result C(y, x)  sum over t of b[t] * R(y - 1 + t, x)              7      16-bit signed
+                       (complex product)                                        I and Q
+=====================  ================================================  =====  ==============
+
+A real kernel of unit gain, with three coefficients that sum to 512 in each
+pass (for example 171, 170 and 171), gives R = 8,160, C = 32,640 and an
+intensity of 65,025 over full coverage, as at 5 taps.
+
+10.4 Tile ports
+---------------
+
+The tile ports of section 2.2 keep their names, directions and timing,
+except the two line-buffer data ports, which are listed below.
+
+=============  ===  =====  ==============================================
+port           dir  width  function
+=============  ===  =====  ==============================================
+lb_rd_data     in   56     line-buffer read data
+lb_wr_data     out  56     line-buffer write data
+=============  ===  =====  ==============================================
+
+Pixel (y + 1, x + 1) completes the window of output pixel (y, x), and the
+tile drives C(y, x) with ``term_valid`` high in cycle t + 9, as in
+section 2.2.
+
+10.5 Line buffers
+-----------------
+
+Each tile owns one ``fakeregfile_128x64`` at the top, behind
+``hrre_line_ram``, as ``g_term[k].u_line_ram``. Word x holds column x of
+the two previous row results, 28 bits each as {Q[13:0], I[13:0]}, with row
+r - 1 in bits [27:0] and row r - 2 in bits [55:28]. The macro's bits 63 to
+56 are written as 0 and never read, and the write mask is all ones.
+
+Pixel (r, x + 1) completes row result R(r, x), for 1 <= x <= 126. For that
+pixel the tile reads word x, combines it with R(r, x) in the column pass,
+and writes back {word[27:0], R(r, x)} to word x, where word is the data
+that this read returned. The accesses take place in the cycles of
+section 8 (the read in t + 2, its data in t + 3 and the write in t + 6),
+and words 0 and 127 are never written. Accesses to one word are one line
+apart, as in section 8.
+
+Lines 0 and 1 of a tile only fill the buffer, so line-buffer contents from
+power-up or from an earlier tile never reach an output.

@@ -43,7 +43,8 @@ synthesis to come nearest 24,000 cells per tile and 38,000 at the top.
 The first synthesis at 5 taps gave the counts below (run 001 in runs/). Both
 levels are below the planning estimates, and 5 is the largest value that the
 architecture accepts, so ``TAPS`` stays at 5. Smaller values move the counts
-further from the estimates, so they were not synthesized.
+further from the estimates, so they were not synthesized. Derivative 3T
+(section 17) sets ``TAPS`` to 3.
 
 =========  ===========  =========  ===========  ==========
 level      logic cells  registers  clock gates  cell area
@@ -189,8 +190,15 @@ four of its own. No chain passes between clock trees: a tile's chains hold
 only that tile's flops and run from its scan pins straight to the top's
 ports, and the top's chains hold only the top's flops, so no lockup latch is
 needed. ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` connect the
-chains of tile k, and bits 24 to 27 the top's chains. Chains are balanced
-within 10% and stitched by location after global placement. In ``func``,
+chains of tile k, and bits 24 to 27 the top's chains. The chains are
+stitched by location after global placement, and the stitch shares each
+level's flops evenly among that level's own chains. The floorplan check
+holds the chains of one level within 10% of each other. The two levels are
+not balanced against each other. In the released tops the top's chains are
+the shorter ones, 690 or 691 flops against the tile's 1,021 or 1,022 in
+release 1.0 (run 011) and 720 or 721 against 1,025 or 1,026 in base B
+(run 020), so a tile chain sets the shift length. In derivative 3T the top's
+chains are the longer ones and set it (section 17.5). In ``func``,
 ``scan_en`` is held low by case analysis.
 
 Clock gates use the kit's ICG cell behind ``hrre_clock_gate``, with the test
@@ -298,8 +306,14 @@ tile's two macros are stacked in an 8.36 x 67.2 um column on the tile's edge
 that faces the centre column, pins toward the tile. Every macro takes its
 tile's orientation, and the order of the low and high macro follows the
 tile's pin order, so each tile pin faces its macro pin in all four
-quadrants. Plain channels of at most 12 um run between the tile-and-macro
-units and west to east between the rows. The outline is about 2.5:1 with its
+quadrants. Channels of 8 um run between the tile-and-macro units, and a
+channel of 9.96 um west to east between the rows. The specification limits
+a plain channel between tiles to 12 um, measured from tile to tile wherever
+no macro stands between them. Along the 12.99 um of each tile edge that the
+67.2 um macro stack leaves free, neighbouring tiles of the released tops
+stand 17.33 to 17.38 um apart, because the channels were sized from unit to
+unit. The released layouts are kept, and the miss is listed in
+``signoff/pending`` (``tile_channels``). The outline is about 2.5:1 with its
 long axis west to east. Signals route on M1 to M7, over the tiles on M6 and
 M7, and power on M8 and M9.
 
@@ -566,8 +580,8 @@ place            fill is taken out of a window around each trial place only, eve
                  cell is locked, and the new cells are legalized there
 clock            each new gate and each new ungated flop joins the nearest leaf that clocks
                  registers and no released gate, so that no released gate's branch moves
-scan             each new bank joins the chain at the nearest released flop, and the chains
-                 must stay within 10% of each other
+scan             each new bank joins the chain at the nearest released flop, and the top's
+                 four chains must stay within 10% of each other
 route            the nets with a pin on a new cell, or that lost one, are routed again
 repair           setup and hold of the new logic on extracted parasitics, with every
                  released cell and net under dont_touch; repair cells open windows of their
@@ -738,11 +752,11 @@ repairs by dont_touch. The flop is left free of dont_touch, since the tree
 builder stops on a dont_touch flop. It hangs ungated on the root clock, so
 the tree puts it on the nearest leaf, and the chain stitch takes it by
 location like every flop. A spare flop that a later fix uses therefore
-stays scanned, and the chains stay within one flop of each other. The
-sign-off's structure check passes with the spares' tied inputs and open
-outputs, so no allowance names them. The equivalence check leaves the
-unused spares out of its copy of the netlist, since they have no function
-with scan off, and keeps those that an ECO wired.
+stays scanned, and the chains of each level stay within one flop of each
+other. The sign-off's structure check passes with the spares' tied inputs
+and open outputs, so no allowance names them. The equivalence check leaves
+the unused spares out of its copy of the netlist, since they have no
+function with scan off, and keeps those that an ECO wired.
 
 The groups are placed in the scan swap stage, after the floorplan and
 before global placement (``flow/spares.tcl``), so the logic places around
@@ -884,3 +898,334 @@ to every tile                             register, both counted in the latency
 the 28-cycle bound leaves little room     5 cycles of reserve, spent only on a stage that
 for wire stages                           a placed run shows to need it
 ========================================  ==================================================
+
+17 Derivative 3T
+================
+
+Derivative 3T is revision 1.2 with ``TAPS`` = 3, implemented at 709 ps as
+the levels ``hrre_tile_3tap`` and ``hrre_top_3tap``, whose modules keep the
+names ``hrre_tile`` and ``hrre_top``. Its RTL is the released RTL with the
+patches of revisions 1.1 and 1.2 and ``derivative/taps3.patch``, which
+``make deriv-src`` applies to a copy in ``build/hrre_3tap/src``
+(``derivative/derivative.mk``). The patch sets ``TAPS`` to 3 in
+``hrre_pkg`` and gives each tile a single line-buffer macro,
+``g_term[k].u_line_ram``, in ``hrre_top``. No other RTL changes. The
+released levels, the flare offset ECO, grade 1600 and base B are built
+unchanged beside it.
+
+The requirements accept 3 to 5 taps per pass (section 2). At 3 taps the
+line buffer keeps two rows, 56 bits a word, which one 64-bit macro holds,
+and each pass forms three products in place of five. A tile therefore
+needs one line-buffer macro instead of two, and its size drops by over a
+third. The interface facts at 3 taps are given in the interface datasheet,
+section 10.
+
+17.1 Unchanged from revision 1.2
+--------------------------------
+
+The derivative keeps the function of revision 1.2, with the stream and
+packet encoding, the reserved headers, the flare offset and the reset. One
+coverage pixel is taken in every cycle with no backpressure. The top keeps
+its ports and their names, edges and budgets (section 8.1), the modes
+``func`` and ``scan_shift``, ``core_clk`` at 709 ps and ``scan_clk`` at
+5.0 ns on ``clk``, and 21 ps of setup and 8 ps of hold uncertainty. Full
+scan, clock gating and the synchronous reset are as in section 7, and the
+tile keeps the port budgets of section 8.2. The reduction network, the
+output formatter and every format and shift of the interface datasheet,
+section 6.2, are unchanged, since ``hrre_pkg`` gives them as constants that
+do not depend on ``TAPS``.
+
+17.2 Stage widths
+-----------------
+
+Only the widths inside the two passes follow ``TAPS``. Each pass adds the
+terms of its taps in two parts, the first ``(TAPS + 1) / 2`` taps (west in
+the row pass, north in the column pass) and the remaining taps, and then
+adds the two parts and the rounding half. A term is one 18-bit product in
+the row pass and a 25-bit complex sum of two 24-bit products in the column
+pass, such as ``b_I R_I - b_Q R_Q``. A part of n terms is
+``ceil(log2(n))`` bits wider than one term, and the total
+``ceil(log2(TAPS + 1))`` bits wider. The widths of both tap counts are
+listed below, in bits, all signed.
+
+======================================  ============  ============
+register                                5 taps        3 taps
+======================================  ============  ============
+row products, I and Q per tap           10 x 18       6 x 18
+row west part, I and Q                  20, taps 0-2  19, taps 0-1
+row east part, I and Q                  19, taps 3-4  18, tap 2
+row total with the half                 21            20
+row total shifted by 4                  17            16
+row result R, I and Q                   14            14
+line word, read, held and written       112           56
+column products, four per tap           20 x 24       12 x 24
+column north part, I and Q              27, taps 0-2  26, taps 0-1
+column south part, I and Q              26, taps 3-4  25, tap 2
+column total with the half              28            27
+column total shifted by 7               21            20
+column result C (``term_*``), I and Q   16            16
+======================================  ============  ============
+
+The sums before each shift stay exact at 3 taps, as the interface
+datasheet, section 6.1, requires. A row product is at most
+130,560 in magnitude (-512 x 255), so the row total is at most
+391,688 with the half, within 20 bits. A column term is at most 2^23 in
+magnitude, so the column total is at most 3 x 2^23 + 64, within 27 bits.
+The saturation to 14 and 16 bits then works as at 5 taps.
+
+17.3 Pipeline and latency
+-------------------------
+
+The derivative keeps revision 1.2's pipeline register for register. Only
+the widths of section 17.2 and the number of products in each stage depend
+on ``TAPS``. The stages are listed below, counted as in section 4 from the
+completing beat, which at 3 taps is coverage pixel (y + 1, x + 1) for
+output pixel (y, x).
+
+=====  =====  ==================================================================
+cycle  level  registers that hold the beat
+=====  =====  ==================================================================
+1      top    input port, ``u_in_port.beat_data``
+2      top    parser, ``cov_pixel`` and ``mark_valid``
+3      top    broadcast repeater, ``tile_cov_pixel``
+4      tile   tile input register, ``pixel``
+5      tile   row products, line-buffer read address ``lb_rd_addr``
+6      tile   row west and east parts, macro read (``stage2_addr``)
+7      tile   row total, line-buffer read data ``read_word``
+8      tile   row result, ``line_word``
+9      tile   column products, line-buffer write ``lb_wr_data``
+10     tile   column north and south parts
+11     tile   column total
+12     tile   ``term_valid``, ``term_i``, ``term_q``
+13     top    reduction input register (c13)
+14-15  top    masked half sums, group sums (c14, c15)
+16-17  top    square partial products, squared magnitude (c16, c17)
+18-19  top    weight partial products, weighted terms (c18, c19)
+20-21  top    triple sums, intensity (c20, c21)
+22     top    output formatter
+23     top    output port register
+=====  =====  ==================================================================
+
+The latency is 23 cycles (``LATENCY`` in ``hrre_pkg``) against the bound of
+28, the same in every kernel grouping, because the masked sums have a fixed
+depth. The testbench measures it on every output pixel.
+
+The coefficient load of section 6 holds with no column to spare at 3 taps.
+The active row copy loads while the start-of-tile marker stands in the row
+product register, so when a tile's pixels arrive back to back, the pixel in
+column 2 is the first to multiply with the new copy. Row results begin at
+column 2H, which is column 2 at 3 taps, against column 4 at 5 taps. A
+change that loads the row copy later would therefore show first at 3 taps.
+The column copy keeps about two lines in hand. A tile's first output
+completes at coverage pixel (2, 2), the 259th pixel of the tile, which is
+far longer than the pipeline, so the next copy is stable while the marker
+passes every stage.
+
+17.4 Line buffer
+----------------
+
+Each tile owns one ``hrre_line_ram``, ``g_term[k].u_line_ram``, around one
+``fakeregfile_128x64``, which gives 12 macros in all. Word x holds column x
+of the two previous row results, row y - 1 in bits [27:0] and row y - 2 in
+bits [55:28], 28 bits each as {Q[13:0], I[13:0]}. The top writes bits
+[63:56] as zero and never reads them. The tile's ``lb_rd_data`` and
+``lb_wr_data`` are 56 bits.
+
+The timing is that of section 5. The read leaves a tile output register in
+cycle 5, the macro registers it at the end of that cycle, and its data is
+registered in the tile in cycle 7. The shifted word {word[27:0], R} leaves
+in cycle 9. Rows 0 and 1 of every coverage tile only fill the buffer, so
+every word that a column result reads was written by the two previous lines
+of the same tile, and neither power-up contents nor an earlier tile reach an
+output. The reads and writes of one word stay a whole line apart, so a read
+and a write never meet on one word, and the access rules of the interface
+datasheet hold with two rows.
+
+17.5 Scan
+---------
+
+Every register is a scan flip-flop on 28 chains, two a tile and four at the
+top, connected and stitched as in section 7.3, and no chain crosses the tile
+boundary. The tile loses about a third of its flops, and the top keeps
+revision 1.2's registers. The tile's registers are listed below by group, as
+counted from the RTL. The bits of each pass total below its rounding shift
+(22 a tile) are left out, since no result uses them, and the count then
+equals run 001's 2,043 at 5 taps.
+
+======================================  ======  ======
+group                                   5 taps  3 taps
+======================================  ======  ======
+coefficient copies (shadow, next and    600     360
+active of both passes)
+line words (read, held and written)     336     168
+row and column products                 660     396
+pixel history and pass sums             292     264
+inputs, counters, control and results   155     155
+total                                   2,043   1,343
+======================================  ======  ======
+
+With its six spare flops the tile has 1,349 scan flops, on chains of 674
+and 675. The top's own four chains hold 719, 719, 719 and 720, as in base
+B (run 027, scan shift of the routed netlists). The top's chains are
+therefore the longer ones and set the shift length, 3.6 us for a full load
+at 5.0 ns, where base B's tile chains of 1,026 flops take 5.13 us. The
+chains of each level are balanced within 10%.
+
+17.6 Floorplan
+--------------
+
+The tile is a rectangle of about 1:2 with its long axis north to south, at
+70% utilization, routed on M1 to M5 with its supply pins on M5. It is
+placed in the four orientations of section 9.1, with ``cov_*``, ``cfg_*``,
+``rst_n`` and ``clk`` on the south edge, ``scan_*`` on the north edge, and
+``lb_*`` and ``term_*`` on the east edge, which faces the centre column.
+The west edge has no pins. The first synthesized area is planned at about
+1,400 um2 of cells, so at 70% the tile is about 2,000 um2, or about
+31.6 x 63.2 um.
+
+The single macro (8.36 x 33.6 um) stands beside the tile's east edge at the
+end that faces the middle channel, pins toward the tile, across a 1.0 um
+seam without rows. In the tile's own frame its south edge stands 0.96 um
+above the tile's south edge, so that every line-buffer pin of the tile lies
+on the M4 track of its macro pin, and the ``term_*`` pins lie on the same
+edge above the macro.
+
+The top is laid out as in section 9.2, with two rows of six tiles, a west
+strip, an east strip, the middle channel and a centre column, about 2.5:1.
+Signals route on M1 to M7 and power on M8 and M9. Where no macro stands
+between two neighbouring tiles, the gap between them is the seam, the
+macro's width and the channel. The channels are narrowed to 2.6 um so that
+this gap stays within 12 um (12 - 1.0 - 8.36 = 2.64 um). They carry power
+only, since the tile edge beyond each channel has no pins. The floorplan
+check measures the gap from tile to tile.
+
+The centre column holds the same reduction network as the release and keeps
+at least the release's area, 81.5 x 177.93 um or about 14,500 um2, unless a
+trial global route shows that less will do. With the width at 2.5 times the
+height, the centre column's width is 2.5 H - 288.16 um, and its area reaches
+14,500 um2 at a height H of 153.2 um. The planned sizes are listed below.
+
+======================================  ===========================  ===========================
+item                                    planned                      built (run 027)
+======================================  ===========================  ===========================
+tile                                    about 31.6 x 63.2 um         32.292 x 63.450 um
+macro                                   8.36 x 33.6 um               8.36 x 33.6 um
+seam between tile and macro             1.0 um, no rows              1.0 um, no rows
+unit: tile, seam and macro              40.96 um                     41.652 um
+channels between units                  2.6 um, four                 2.6 um, four
+gap between tiles past the macro        11.96 um                     11.92 to 11.96 um
+west and east strips                    16.0 um                      16.0 um
+centre column                           94.7 um, about 14,510 um2    94.436 um, 14,508 um2
+middle channel                          9.96 um                      10.15 um
+north and south margins                 8.4 um                       8.29 um
+outline                                 about 382.9 x 153.2 um       386.748 x 153.630 um
+======================================  ===========================  ===========================
+
+The first synthesis of the tile gave 1,208.1 um2 of cells (8,444 cells,
+62% of the release tile's 1,956 um2), and 97.9 um2 more once every flop
+is a scan flop. At the release's 67% of the scan netlist and 2:1 this
+gave a core of 578 sites by 231 rows, so the tile is 32.292 x 63.450 um.
+It places at 71.4%. The built width is 6 x 41.652 + 4 x 2.6 + 2 x 16.0 +
+94.436 = 386.748 um, and the height 2 x 63.450 + 10.15 + 2 x 8.29 =
+153.63 um, an aspect of 2.517. At exactly 2.5:1 the centre column would
+hold about 14,100 um2, so the width was kept at the release's centre area.
+A trial global route of the placed top (run 025) gave no overflow, a
+worst centre path of +31.6 ps and 27.6% cell density in the centre column,
+against +3.9 ps and 27.8% for the release's top (run 004), so the centre
+was kept at the release's area and not made smaller. Placed once with the
+release's 8 um channels, the top failed the floorplan check with gaps of
+17.34 to 17.39 um between tiles (run 025).
+
+17.7 Macro clock
+----------------
+
+As in section 9.4, the macro clock pins are taken off the clock net before
+the tree is built, and each macro is then clocked from a branch of the net
+that drives its tile's ``clk`` pin, kept from the repairs by
+``dont_touch``. The branch's head buffer stands in the middle channel
+beside the macro's end. The target is an offset of 35 to 65 ps at SS and at
+FF from each macro clock pin to the mean clock arrival at the tile's
+line-buffer registers. This is the release's window, since the macro, its
+50 ps hold and the tile's ``lb_*`` budgets are unchanged. The top's repair
+round chooses the head from the derivative tile's insertion delay to those
+registers, which the tile's final stage reports at each corner, and flat
+timing fails any macro clock pin outside the window. At most 10% of the
+top's 1,536 line-buffer nets may take a hold buffer.
+
+The derivative tile's insertion delay to its line-buffer registers is
+about 150 ps at SS and 88 ps at FF, so the window leaves less room than in
+the release. Each macro clock pin therefore has a leaf buffer of its own,
+and the repair round sizes the head and the leaves together. It chose a
+BUFx4f head with BUFx12f leaves, and the offsets are 55.9 to 58.3 ps at SS
+and 39.7 to 41.2 ps at FF, with no line-buffer net hold-buffered (run
+027). The tile's clock report assumes a BUFx5 on ``clk``, whose edge
+matches the top's tree, where the constraints' BUFx4 sized the branch 2 to
+6 ps off.
+
+17.8 Power, IR drop and cells
+-----------------------------
+
+The power is planned on the sustained workload at the typical corner, as in
+section 11. The estimate is listed below.
+
+==============================================  =====  ===============
+class                                           count  mW
+==============================================  =====  ===============
+line-buffer macros, 7.7 mW from the view and    12     128.4
+3 mW from the limits
+tiles, about 60% of the release tile's 6.22 mW  12     about 44.8
+top's own cells, as in the release (run 013)    --     13.1
+total                                                  about 186
+==============================================  =====  ===============
+
+The block is planned at about 190 mW, where the release drew 345.0 mW by
+the same count (run 013). The macros set the top's worst drop in the
+release, and the derivative has half as many, with one macro in place of a
+stack of two beside each tile, so the top's drop should fall below the
+release's 2.18% (run 015). The grid is that of section 11, with a grid of
+its own over each macro.
+
+The first full pass drew 186.81 mW at the top on the workload, with 3.86 mW
+a tile, and the top's drop fell to 1.421% on VDD and 1.498% on VSS (run
+027), all estimates on the macro's typical-only view.
+
+The static IR drop is shared as 0.75% in the tile and 2.25% at the top, at
+most 3% per rail. SLVT takes at most 25% of each level's cells. Each level
+carries the spare groups of section 15.1, with the same cells, names and
+reaches (15 um in the tile and 20 um at the top), placed by the same grid
+on the derivative's outlines.
+
+17.9 Verification
+-----------------
+
+The derivative's cases are kept in ``tests/cases/3tap``. The case
+generator, patched for the derivative, writes them with ``--taps 3 --out
+tests/cases/3tap`` from the reference model at three taps. The testbench
+runs every case at both levels. It checks every output beat, the reference
+tile's line-buffer accesses and ``term_valid`` against the interface
+datasheet, section 10, and the latency bound of 28 cycles. Code coverage
+and the mutant draws run at both levels as for the released levels.
+
+The project's own checks run on both levels. The floorplan check measures
+the tile-to-tile gap and the chains, the threshold flavour count reads the
+SLVT share, the IR sum holds each rail to 3%, and the spare check tests
+every group. Flat timing measures the macro clock offsets of section 17.7.
+
+17.10 RTL freeze
+----------------
+
+The derivative's RTL is frozen at commit 100e277, whose
+``derivative/taps3.patch`` holds the three-tap sources. The first synthesis,
+the placed timing of both levels (tile +22.5 ps, top +30.7 ps at SS with
+scan flops, clock gates, OCV and uncertainty, run 026) and the first full
+pass (run 027) called for no RTL change, and the bench reached the coverage
+bar at both levels (top: 99.57% of lines, 99.05% of branches). The outlines
+below are derived from that netlist, and they join the limits of each
+level.
+
+=======  =====================  ===========
+level    width x height         area
+=======  =====================  ===========
+tile     32.292 x 63.450 um     2,048.9 um2
+top      386.748 x 153.630 um   59,416 um2
+=======  =====================  ===========

@@ -69,7 +69,35 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 022    91fb77a  top    base B PASS       +22.1     0         +10.7      --        0      4,808 um2   022_release_1_3.rst
 022    91fb77a  ECO    rev 1.2 PASS      +22.1     0         +10.7      --        0      4,808 um2   022_release_1_3.rst
 023    e52738a  tops   mutants           --        --        --         --        --     --          023_mutant_bar.rst
+024    100e277  tile   3T synthesis      --        --        --         --        --     1,208 um2   024_3tap_synthesis.rst
+024    100e277  top    3T synthesis      --        --        --         --        --     3,208 um2   024_3tap_synthesis.rst
+025    24cf6ff  top    3T trial route    +31.6     0         +3.1       0         --     --          025_3tap_centre_trial.rst
+025    24cf6ff  top    3T 8 um trial     --        --        --         --        --     --          025_3tap_centre_trial.rst
+026    24cf6ff  tile   3T placement      +22.5     0         +1.3       --        --     1,390 um2   026_3tap_placed.rst
+026    24cf6ff  top    3T placement      +30.7     0         +4.1       --        --     --          026_3tap_placed.rst
+027    0730095  tile   3T GDS            +8.7      0         +11.5      0         0      1,483 um2   027_3tap_first_pass.rst
+027    0730095  top    3T GDS            +11.3     0         +11.5      0         0      --          027_3tap_first_pass.rst
+027    0730095  both   3T flat           +8.7      0         +11.5      --        --     --          027_3tap_first_pass.rst
+027    0730095  tile   3T sign-off PASS  +11.8     0         +11.3      --        0      1,448 um2   027_3tap_first_pass.rst
+027    0730095  top    3T sign-off PASS  +13.2     0         +11.2      --        0      4,438 um2   027_3tap_first_pass.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
+
+Runs 024 to 027 are derivative 3T (levels ``hrre_tile_3tap`` and
+``hrre_top_3tap``) at 709 ps. The GDS rows give the flow's extraction and
+the sign-off rows the command's own. The top's cell area counts its own
+cells.
+
+CI runs every landing on a clean clone with ``build/`` empty. Its times
+are listed below.
+
+=======  ==========  ======================================================
+commit   time        note
+=======  ==========  ======================================================
+4f93b4d  2,102 s     two runs side by side, before derivative 3T
+0730095  3,074 s     three runs side by side, derivative 3T added, beside a
+                     full sign-off run of the derivative top on the same
+                     machine
+=======  ==========  ======================================================
 
 Runs 020 and 021 are release 1.3: base B, grade 1600 with spare groups,
 and revision 1.2 on its top (level ``hrre_top_1600_reserved``). Base B's

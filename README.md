@@ -12,7 +12,10 @@ twelve times, and `hrre_top`, which holds the parser, the 24 line-buffer
 macros and the reduction network. Revision 1.1 adds a programmable flare
 offset to every output intensity, made as a functional ECO on the released
 top. Grade 1600 is revision 1.1 implemented again at 1.6 GHz (625 ps), with
-the same ports, pins, die, tile outline and latency.
+the same ports, pins, die, tile outline and latency. Derivative 3T is
+revision 1.2 at three taps per pass, with one line-buffer macro per tile,
+implemented at 709 ps as a product of its own (`hrre_tile_3tap`,
+`hrre_top_3tap`).
 
 ![Base B's routed top with its 88 spare groups marked](runs/top_1600_spares.png)
 
@@ -51,6 +54,35 @@ SS 0.63 V 100 C and hold at FF.
 | hand-off read-back | `make handoff-1.3` passes | pin order equal to release 1.0's, SDCs within 0.05 ps | met | 91fb77a, run 022 |
 | power on the workload (estimate) | none stated | base B top 385.54 mW (spares 0.18 mW), tile 7.21 mW | -- | 91fb77a, run 022 |
 
+## Derivative 3T
+
+Derivative 3T takes three taps per pass, which the requirements accept,
+so each tile needs one line-buffer macro and the block shrinks by a quarter
+of its die. It keeps revision 1.2's function, ports, clocks, budgets and
+latency (specification, section 17). Its RTL is frozen at commit 100e277,
+and this is its first full pass. The targets are listed below against the
+figures of run 027, in which `signoff run` ran on both levels in the
+working build of commit 0730095 (`make signoff-3tap`, tile first, with
+`--record`).
+
+| target | specification | derivative 3T | status | commit, run |
+|---|---|---|---|---|
+| tile `hrre_tile_3tap` at 709 ps | SIGNOFF PASS | PASS (26 checks), setup +11.8 ps, hold +11.3 ps | met | 0730095, run 027 |
+| top `hrre_top_3tap` at 709 ps | SIGNOFF PASS | PASS (30 checks), setup +13.2 ps, hold +11.2 ps | met | 0730095, run 027 |
+| flat timing of both levels, both modes | setup and hold met | +8.7 ps setup SS, +11.5 ps hold FF | met | 0730095, run 027 |
+| macro clock offset | 35 to 65 ps at SS and FF | 55.9 to 58.3 ps SS, 39.7 to 41.2 ps FF, 0 of 1,536 nets hold-buffered | met | 0730095, run 027 |
+| latency | at most 28 cycles, fixed | 23 cycles in every case at both levels | met | 100e277, run 027 |
+| throughput | 1 pixel per cycle | 1.0 pixel per cycle | met | 100e277, run 027 |
+| coverage and mutants | the command's bars | top 99.57% of lines, 99.05% of branches; mutants 29 of 30, control 14 of 20 | met, control at the bar (listed, 'tool:') | 100e277, run 027 |
+| tile outline | about 1:2, 70% | 32.292 x 63.450 um, 2,048.9 um2, 71.4% placed, 75.3% final | met at placement | 24cf6ff, run 026 |
+| top outline | about 2.5:1, channels between tiles at most 12 um | 386.748 x 153.630 um (2.517:1), 59,416 um2; tiles 11.92 to 11.96 um apart | met | 24cf6ff, run 025 |
+| static IR drop, tile + top | 3% per rail | VDD 0.338% + 1.421% = 1.759%, VSS 0.381% + 1.498% = 1.879% | met | 0730095, run 027 |
+| SLVT share | at most 25% per level | 0% at both levels | met | 24cf6ff, run 027 |
+| scan | full scan, 28 chains, no chain across the tile boundary | tile chains 674 and 675, top 719 and 720, every chain shifted | met | 24cf6ff, run 027 |
+| spare groups | a group within 15 um (tile), 20 um (top) | 6 groups, 12.87 um; 68 groups, 18.59 um, 2.12% of the top's cell area | met, top area above plan (listed) | 24cf6ff, run 027 |
+| equivalence | final netlists equal to their RTL | tile and top EQUIVALENT | met | fccdc8f, run 027 |
+| power on the workload (estimate) | none stated | top 186.81 mW, tile 3.86 mW | -- | 0730095, run 027 |
+
 ## What is closed and open
 
 Release 1.3 is signed off: base B's tile and top and revision 1.2's top
@@ -73,6 +105,24 @@ six other control survivors change only one tile's line-buffer writes or
 the testbench's reference tile catches each of those six changes, and
 `make reserved-mutants` stand in for the item.
 
+The floorplan check now measures the channels from tile to tile. Along
+the part of each tile edge that the macro stack leaves free, neighbouring
+tiles of the four released tops stand 17.33 to 17.38 um apart against the
+specified 12 um, because their 8 um channels were sized from unit to
+unit. The released layouts are kept, and the miss is listed in
+`signoff/pending` (`tile_channels`).
+
+Derivative 3T has made its first full pass, and its closure, hand-off
+views and release 1.4 follow. Both of its levels gave SIGNOFF PASS at
+their first pass (run 027), with thin margins: setup +8.7 ps in flat
+timing, and macro clock offsets 4.7 ps inside their window at SS. The
+outlines given at its RTL freeze (specification, section 17.10) are not
+yet among the locked limits. The top's spare area is 2.12% against the
+plan's 1%, listed as base B's is. Its top's control mutant
+draw meets the bar while the command's proofs of three reset values end in
+time, which a 'tool:' row of its own lists, with `make tile-mutants-3tap`
+standing in. The derivative's hand-off views are not written yet.
+
 Release 1.2 (grade 1600 without spares) is superseded as the grade's
 layout. It is rebuilt from its own commit edec440 with `make flow-1600`
 (a clean clone of edec440 rebuilt both grade levels' final netlists and
@@ -88,10 +138,11 @@ releases 1.0 to 1.2 are in [doc/release_notes.rst](doc/release_notes.rst).
 | `rtl/` | SystemVerilog, one module per file, sizes in `hrre_pkg.sv` |
 | `model/` | bit-exact reference model |
 | `eco/` | the flare offset ECO of revision 1.1 and the reserved header ECO of revision 1.2, each with its patch, stages and make include |
+| `derivative/` | derivative 3T's patch to three taps over revision 1.2 and the make include that applies it and writes its cases |
 | `tests/` | case generator and generated cases, model and own-check tests, planted faults, hand-written mutants of the tile's control and of revision 1.2's parser term |
 | `tb/` | self-checking testbench, simulation models of the macro and the clock gate |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | floorplan, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and GDS stages; grade 1600 in `flow/grade.mk` |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, placement, clock tree, routing, ECO and GDS stages; grade 1600 in `flow/grade.mk`, derivative 3T in `flow/derivative.mk` |
 | `tools/` | synthesis script, tool commands, equivalence and simulation stages, tool notes ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations, locked limits, base B's base-layer digests and open items |
 | `scripts/` | own checks (floorplan, flow gate, scan chains, IR sum, pin order, SLVT share, spare groups) and the ECOs' scripts |
@@ -109,13 +160,16 @@ Make `build/` a link to a folder outside the checkout, then run `make ci`.
 It runs the model and own-check tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, both levels to GDS with
 `signoff run --early` on each placed DEF and the project's own checks, and
-then the flare offset ECO, grade 1600 and the reserved header ECO.
-`.ci/run` installs what it needs and runs the same checks as `make ci-parallel`, the benches beside the layouts.
+then the flare offset ECO, grade 1600, the reserved header ECO and
+derivative 3T. `.ci/run` installs what it needs and runs the same checks
+as `make ci-parallel`, in three runs side by side: the benches, the
+layouts, and derivative 3T's bench and layouts.
 
 `make signoff` rebuilds every level and runs the sign-off command on the
 tile, the released top, the flare offset ECO's top (`hrre_top_flare`),
-base B's tile and top and revision 1.2's top, with the project's own
-checks on every top. `make signoff-1600` does the same for grade 1600
+base B's tile and top, revision 1.2's top, and derivative 3T's tile and
+top, with the project's own checks on every top. `make signoff-1600` and
+`make signoff-3tap` do the same for grade 1600 and for derivative 3T
 alone. A stage reruns only when the content of its inputs changes.
 
 `make handoff-1.3` writes release 1.3 into `build/handoff_1.3/`: base B's
