@@ -80,6 +80,7 @@ run    commit   level  stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow
 027    0730095  both   3T flat           +8.7      0         +11.5      --        --     --          027_3tap_first_pass.rst
 027    0730095  tile   3T sign-off PASS  +11.8     0         +11.3      --        0      1,448 um2   027_3tap_first_pass.rst
 027    0730095  top    3T sign-off PASS  +13.2     0         +11.2      --        0      4,438 um2   027_3tap_first_pass.rst
+028    dd1c36b  all    sign-off PASS     --        --        --         --        --     --          028_signoff_clean.rst
 =====  =======  =====  ================  ========  ========  =========  ========  =====  ==========  ==============================
 
 Runs 024 to 027 are derivative 3T (levels ``hrre_tile_3tap`` and
@@ -97,6 +98,8 @@ commit   time        note
 0730095  3,074 s     three runs side by side, derivative 3T added, beside a
                      full sign-off run of the derivative top on the same
                      machine
+516dcca  2,444 s     three runs side by side, beside ``make signoff`` of a
+                     clean checkout of dd1c36b on the same machine
 =======  ==========  ======================================================
 
 Runs 020 and 021 are release 1.3: base B, grade 1600 with spare groups,

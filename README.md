@@ -105,6 +105,11 @@ six other control survivors change only one tile's line-buffer writes or
 the testbench's reference tile catches each of those six changes, and
 `make reserved-mutants` stand in for the item.
 
+A clean checkout of dd1c36b, with the build that CI made from an empty
+`build/`, gave SIGNOFF PASS at all eight levels, each record check equal
+to runs 022 and 027 (run 028). The own checks of that `make signoff` had
+not ended at the time of that record, and ran in CI and in run 027.
+
 The floorplan check now measures the channels from tile to tile. Along
 the part of each tile edge that the macro stack leaves free, neighbouring
 tiles of the four released tops stand 17.33 to 17.38 um apart against the
