@@ -120,7 +120,7 @@ unit. The released layouts are kept, and the miss is listed in
 Derivative 3T has made its first full pass, and its closure, hand-off
 views and release 1.4 follow. Both of its levels gave SIGNOFF PASS at
 their first pass (run 027), with thin margins: setup +8.7 ps in flat
-timing, and macro clock offsets 4.7 ps inside their window at SS. The
+timing, and macro clock offsets 4.7 ps inside their window at FF. The
 outlines given at its RTL freeze (specification, section 17.10) are not
 yet among the locked limits. The top's spare area is 2.12% against the
 plan's 1%, listed as base B's is. Its top's control mutant
